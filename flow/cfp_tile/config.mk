@@ -1,0 +1,37 @@
+export DESIGN_NAME = cfp_tile
+export PLATFORM = asap7
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/cfp_tile/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/flow/cfp_tile/flow.sdc
+
+# outline, from the first synthesis at 57% utilization
+include $(PROJECT_ROOT)/build/cfp_tile/outline.mk
+
+# floorplan
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/cfp_tile/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/cfp_tile/post_floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/cfp_tile/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/cfp_tile/bitslice.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/cfp_tile/post_place.tcl
+
+# scan
+export SCAN_CHAINS = clk_core {0 1 2 3}
+
+# reserved M6 bands: one band of RESERVED_BAND_ROWS rows in every RESERVED_PERIOD_ROWS rows
+export RESERVED_PERIOD_ROWS = 48
+export RESERVED_BAND_ROWS = 16
