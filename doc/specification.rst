@@ -296,8 +296,9 @@ FP32 arithmetic
 
 Multiplications, subtractions, square roots and the conversion of the 44-bit
 sum round to nearest, ties to even. A result below the smallest normal
-magnitude is flushed to zero with its sign. Inputs that are not normal are
-handled by the ingress.
+magnitude is flushed to zero with its sign. Every NaN result of this
+arithmetic is the default NaN 0xFFC00000, whatever the operands. Inputs that
+are not normal are handled by the ingress.
 
 Broadcast word
 --------------
@@ -990,7 +991,8 @@ The grid step is formed once per slice from m = N/16 − 1:
 
    \Delta u = \mathrm{rhu}\bigl(U \cdot \mathrm{round}(2^{24}/(m + 1)),\ 26\bigr)
 
-in DU. Its M and E come from normalizing DU to 19 bits (rhu on a right shift),
+in DU, saturated at 2^20 − 1 because U just below 64 at N = 16 rounds up to
+4.0, which DU cannot hold. Its M and E come from normalizing DU to 19 bits (rhu on a right shift),
 with E = bit length − 19.
 
 Broadcast and reduction

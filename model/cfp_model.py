@@ -273,8 +273,14 @@ def to_mant_exp(bits):
     return rhu((1 << 23) | f, 5), e - 127
 
 
+DEFAULT_NAN = 0xFFC00000
+
+
 def ftz(value):
+    """Flush a subnormal result to zero and give every NaN result the one default NaN."""
     value = np.float32(value)
+    if np.isnan(value):
+        return bits_f32(DEFAULT_NAN)
     if value != 0 and abs(value) < np.float32(np.finfo(np.float32).tiny):
         return np.float32(math.copysign(0.0, value))
     return value
@@ -288,7 +294,7 @@ U_FRAC = 16
 
 def grid_step(u_reg, m):
     recip = round(2 ** 24 / (m + 1))
-    return rhu(u_reg * recip, 26)
+    return min(rhu(u_reg * recip, 26), (1 << 20) - 1)
 
 
 class SliceWords:
@@ -407,15 +413,18 @@ NAN_BITS = 0x7FC00000
 
 
 def f32mul(a, b):
-    return ftz(np.float32(a) * np.float32(b))
+    with np.errstate(all="ignore"):
+        return ftz(np.float32(a) * np.float32(b))
 
 
 def f32sub(a, b):
-    return ftz(np.float32(a) - np.float32(b))
+    with np.errstate(all="ignore"):
+        return ftz(np.float32(a) - np.float32(b))
 
 
 def f32sqrt(a):
-    return ftz(np.sqrt(np.float32(a)))
+    with np.errstate(all="ignore"):
+        return ftz(np.sqrt(np.float32(a)))
 
 
 def sum_to_f32(total):
