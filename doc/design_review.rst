@@ -27,7 +27,7 @@ argument.
        queue. A context is freed when its FIN issues. LOG and EXP re-enter the
        CORDIC without a write-back. NODE_CONTEXTS is chosen within 8 to 12 and
        must reach 684 cycles in the schedule model: 12 give 668 and 11 give
-       684.
+       689, so 12 are chosen.
      - model/cfp_schedule.py; +test=workload
    * - 2
      - Back-to-back slices with one slice of ingress buffering: slice B's last
@@ -76,8 +76,8 @@ argument.
      - A tile above about 30,800 cells at 8 contexts makes "nearest to 30,000"
        pick 7 contexts, and three waves take about 980 cycles.
      - medium
-     - NODE_CONTEXTS is chosen only among counts that reach 684 cycles (11 and
-       12). If the choice leaves the tile off 30,000 cells, the planned size is
+     - NODE_CONTEXTS is chosen only among counts that reach 684 cycles, which
+       leaves 12. If the choice leaves the tile off 30,000 cells, the planned size is
        corrected.
      - model/cfp_schedule.py; first synthesis
    * - 8

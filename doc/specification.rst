@@ -1105,9 +1105,9 @@ a tile, 16 strikes).
      - 701
      - no
    * - 11
-     - 631
-     - 684
-     - yes, exactly
+     - 636
+     - 689
+     - no
    * - 12
      - 615
      - 668
@@ -1116,9 +1116,8 @@ a tile, 16 strikes).
 A node's chain takes about 240 cycles from its first operation to FIN, so two
 waves of nodes follow each other, and the second wave's rotations queue on the
 rotator at the end. More contexts make the second wave smaller. Twelve
-contexts are planned. Eleven meet 684 cycles exactly and are the only
-alternative, and the first synthesis decides between the two by the cell count
-(section Cell budget). The sustained testbench run measures the slice time and
+contexts are the only count that meets 684 cycles, so NODE_CONTEXTS is 12
+whatever the cell count (section Cell budget). The sustained testbench run measures the slice time and
 the interval between slices.
 
 
@@ -1366,9 +1365,9 @@ more, which moves the register-file estimate to about 14,100 cells.
    * - total
      - 32,200
 
-NODE_CONTEXTS is chosen between 11 and 12, the counts that meet 684 cycles, as
-the one whose tile lies nearer 30,000 cells at the first synthesis. If that
-count leaves the tile off 30,000 cells, the planned size is corrected. Nothing
+NODE_CONTEXTS is 12, the only count that meets 684 cycles, so the cell count
+has no choice to make among contexts. Where it leaves the tile off 30,000
+cells, the planned size is corrected. Nothing
 is padded and no function is cut to reach it.
 
 **First synthesis: not yet run.** The cell counts of both levels and the

@@ -52,7 +52,7 @@ PROLOGUE_OPS = [
     ("KT1", "cma", ["KTS2"], [], "KT1"),
     ("KT2", "cma", ["KT1"], [], "KT2"),
     ("LFIN", "cma", ["KTS2", "LNDU"], [], "LFIN"),
-] + [("KLOG%d" % s, "klog", [], [], "KT%d" % s) for s in range(16)]
+] + [("KLOG%d" % s, "klog", [], [], "PHASE%d" % s) for s in range(16)]
 
 
 def timing(unit):
@@ -176,7 +176,7 @@ def simulate(contexts, nodes, strikes, verbose=False):
         while fin_log and fin_log[0] <= cycle:
             queue.append(fin_log.pop(0))
             in_flight -= 1
-        kt_ready = all(ready.get("KT%d" % s, cycle + 1) <= cycle for s in range(strikes))
+        kt_ready = all(ready.get("PHASE%d" % s, cycle + 1) <= cycle for s in range(strikes))
         if rotations_left == 0 and queue and kt_ready:
             queue.pop(0)
             rotations_left = strikes

@@ -92,7 +92,8 @@ module cfp_strike_rot (
     end
   end
 
-  assign queue_space = space_q;
+  // the sequencer decides its issue a cycle ahead, so an entry that starts rotating now counts as free
+  assign queue_space = space_q + 3'(start);
 
   // the head entry, or the FIN result that fills it in this cycle
   logic        head_ready;

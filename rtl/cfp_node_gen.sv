@@ -1,0 +1,458 @@
+module cfp_node_gen #(
+  parameter int NODE_CONTEXTS = 12
+) (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        slice_start,
+  input  logic [3:0]  tile_index,
+  input  logic [4:0]  node_count,
+  input  logic [19:0] du_fixed,
+  input  logic [19:0] sigma_fixed,
+  input  logic [19:0] constant_a,
+  input  logic [19:0] constant_sr,
+  input  logic        sr_ready,
+
+  // u^2 + 1/4 of the next node, taken by its LU
+  output logic        uq_valid,
+  output logic [23:0] uq_value,
+  input  logic        lu_issue,
+  input  logic [3:0]  lu_context,
+
+  // XS and SUH of the next node, taken by its D2S (SUH one cycle later)
+  output logic        xs_valid,
+  output logic [39:0] xs_head,
+  output logic [39:0] suh_head,
+  input  logic        d2s_issue,
+  input  logic [3:0]  d2s_context,
+
+  // constants kept per context
+  input  logic [3:0]  cordic_context,
+  output logic [2:0]  cordic_s,
+  output logic [24:0] cordic_uf,
+  input  logic [3:0]  cma_context,
+  output logic [2:0]  cma_s,
+  input  logic [3:0]  addend_context,
+  output logic [39:0] addend_xs
+);
+
+  localparam int U_DEPTH = 4;
+  localparam int X_DEPTH = 3;
+
+  // first node and grid step
+  logic        init_q;
+  logic [24:0] step;
+  logic [24:0] first_uf;
+
+  assign step     = {du_fixed, 5'd0};
+  assign first_uf = {tile_index, 1'b1} * du_fixed;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      init_q <= 1'b0;
+    end else begin
+      init_q <= slice_start;
+    end
+  end
+
+  // u = rhu(UF, 7), S = bit length of the integer part, us = rhu(UF, 7 + S)
+  function automatic logic [18:0] node_u(input logic [24:0] uf);
+    logic [25:0] sum;
+    sum = {1'b0, uf} + 26'd64;
+    return sum[25:7];
+  endfunction
+
+  function automatic logic [2:0] node_s(input logic [18:0] u);
+    logic [2:0] length;
+    length = 3'd0;
+    for (int k = 0; k < 7; k++) begin
+      if (u[12+k]) begin
+        length = 3'(k + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic [12:0] node_us(input logic [24:0] uf, input logic [2:0] s);
+    logic [25:0] sum;
+    sum = {1'b0, uf} + (26'd64 << s);
+    return 13'(sum >> (5'd7 + 5'(s)));
+  endfunction
+
+  // lane U: node preparation and squaring
+  logic        u_running_q;
+  logic [4:0]  u_prepared_q;
+  logic [2:0]  u_outstanding_q;
+  logic [24:0] u_uf_q;
+  logic        u_prep;
+  logic [2:0]  u_outstanding_next;
+  logic        u_pop;
+
+  assign u_prep = u_running_q & (u_prepared_q != node_count) & (u_outstanding_q < 3'(U_DEPTH));
+  assign u_pop  = lu_issue;
+
+  always_comb begin
+    u_outstanding_next = u_outstanding_q;
+    if (u_prep) begin
+      u_outstanding_next = u_outstanding_next + 3'd1;
+    end
+    if (u_pop) begin
+      u_outstanding_next = u_outstanding_next - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || slice_start) begin
+      u_running_q     <= 1'b0;
+      u_prepared_q    <= '0;
+      u_outstanding_q <= '0;
+    end else begin
+      if (init_q) begin
+        u_running_q <= 1'b1;
+      end
+      if (u_prep) begin
+        u_prepared_q <= u_prepared_q + 5'd1;
+      end
+      u_outstanding_q <= u_outstanding_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (init_q) begin
+      u_uf_q <= first_uf;
+    end else if (u_prep) begin
+      u_uf_q <= u_uf_q + step;
+    end
+  end
+
+  logic        u1_valid_q;
+  logic [18:0] u1_u_q;
+  logic [24:0] u1_uf_q;
+  logic [2:0]  u1_s_q;
+  logic        u2_valid_q;
+  logic [25:0] u2_high_q;
+  logic [24:0] u2_middle_q;
+  logic [24:0] u2_low_q;
+  logic [24:0] u2_uf_q;
+  logic [2:0]  u2_s_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      u1_valid_q <= 1'b0;
+      u2_valid_q <= 1'b0;
+    end else begin
+      u1_valid_q <= u_prep;
+      u2_valid_q <= u1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    u1_u_q    <= node_u(u_uf_q);
+    u1_uf_q   <= u_uf_q;
+    u1_s_q    <= node_s(node_u(u_uf_q));
+    u2_high_q   <= u1_u_q * u1_u_q[18:12];
+    u2_middle_q <= u1_u_q * u1_u_q[11:6];
+    u2_low_q    <= u1_u_q * u1_u_q[5:0];
+    u2_uf_q   <= u1_uf_q;
+    u2_s_q    <= u1_s_q;
+  end
+
+  logic [37:0] square;
+  logic [23:0] uq_new;
+
+  assign square = {u2_high_q, 12'd0} + {7'd0, u2_middle_q, 6'd0} + {13'd0, u2_low_q} + 38'd2048;
+  assign uq_new = square[35:12] + 24'd1024;
+
+  // lane U queue: UQ, UF, S
+  logic [51:0] u_entry [U_DEPTH];
+  logic [51:0] u_head;
+  logic [1:0]  u_write_q;
+  logic [1:0]  u_read_q;
+  logic [2:0]  u_stored_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || slice_start) begin
+      u_write_q  <= '0;
+      u_read_q   <= '0;
+      u_stored_q <= '0;
+    end else begin
+      if (u2_valid_q) begin
+        u_write_q <= u_write_q + 2'd1;
+      end
+      if (u_pop) begin
+        u_read_q <= u_read_q + 2'd1;
+      end
+      u_stored_q <= u_stored_q + {2'd0, u2_valid_q} - {2'd0, u_pop};
+    end
+  end
+
+  for (genvar k = 0; k < U_DEPTH; k++) begin : gen_u_entry
+    logic        gated_clk;
+    logic [51:0] entry_q;
+
+    cfp_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (~rst_n | (u2_valid_q & (u_write_q == 2'(k)))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry_q <= {uq_new, u2_uf_q, u2_s_q};
+    end
+
+    assign u_entry[k] = entry_q;
+  end
+
+  assign u_head = u_entry[u_read_q];
+
+  // valid for an issue in the next cycle, after this cycle's write and pop
+  assign uq_valid = (u_stored_q + {2'd0, u2_valid_q} - {2'd0, u_pop}) != 3'd0;
+  assign uq_value = u_head[51:28];
+
+  // lane X: SUH = (rhu(sigma us, 16), rhu(sigma, 5 + S)), XS = (rhu(A, S), -rhu(SR us, 12))
+  logic        x_running_q;
+  logic [4:0]  x_prepared_q;
+  logic [1:0]  x_outstanding_q;
+  logic [24:0] x_uf_q;
+  logic        x_held_q;
+  logic        x_suh_done_q;
+  logic [12:0] x_us_q;
+  logic [2:0]  x_s_q;
+  logic        x_issue_suh;
+  logic        x_issue_xs;
+  logic        x_prep;
+  logic        x_pop_q;
+  logic [1:0]  x_outstanding_next;
+
+  assign x_issue_suh = x_held_q & ~x_suh_done_q;
+  assign x_issue_xs  = x_held_q & x_suh_done_q & sr_ready;
+  assign x_prep      = x_running_q & (x_prepared_q != node_count) & (x_outstanding_q < 2'(X_DEPTH))
+                     & (~x_held_q | x_issue_xs);
+
+  always_comb begin
+    x_outstanding_next = x_outstanding_q;
+    if (x_prep) begin
+      x_outstanding_next = x_outstanding_next + 2'd1;
+    end
+    if (x_pop_q) begin
+      x_outstanding_next = x_outstanding_next - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || slice_start) begin
+      x_running_q     <= 1'b0;
+      x_prepared_q    <= '0;
+      x_outstanding_q <= '0;
+      x_held_q        <= 1'b0;
+      x_suh_done_q    <= 1'b0;
+    end else begin
+      if (init_q) begin
+        x_running_q <= 1'b1;
+      end
+      if (x_prep) begin
+        x_prepared_q <= x_prepared_q + 5'd1;
+      end
+      x_outstanding_q <= x_outstanding_next;
+      if (x_prep) begin
+        x_held_q     <= 1'b1;
+        x_suh_done_q <= 1'b0;
+      end else if (x_issue_xs) begin
+        x_held_q <= 1'b0;
+      end else if (x_issue_suh) begin
+        x_suh_done_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (init_q) begin
+      x_uf_q <= first_uf;
+    end else if (x_prep) begin
+      x_uf_q <= x_uf_q + step;
+    end
+    if (x_prep) begin
+      x_s_q  <= node_s(node_u(x_uf_q));
+      x_us_q <= node_us(x_uf_q, node_s(node_u(x_uf_q)));
+    end
+  end
+
+  logic               m1_valid_q;
+  logic               m1_xs_q;
+  logic [2:0]         m1_s_q;
+  logic signed [26:0] m1_high_q;
+  logic signed [27:0] m1_low_q;
+  logic signed [19:0] multiplicand;
+  logic signed [32:0] product;
+
+  assign multiplicand = x_issue_xs ? $signed(constant_sr) : $signed(sigma_fixed);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      m1_valid_q <= 1'b0;
+    end else begin
+      m1_valid_q <= x_issue_suh | x_issue_xs;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    m1_xs_q      <= x_issue_xs;
+    m1_s_q       <= x_s_q;
+    m1_high_q    <= multiplicand * $signed({1'b0, x_us_q[12:7]});
+    m1_low_q     <= multiplicand * $signed({1'b0, x_us_q[6:0]});
+  end
+
+  assign product = (33'(m1_high_q) <<< 7) + 33'(m1_low_q);
+
+  function automatic logic [19:0] round_shift(input logic signed [32:0] value, input logic [4:0] shift);
+    logic signed [32:0] half;
+    logic signed [32:0] shifted;
+    if (shift == 5'd0) begin
+      return value[19:0];
+    end
+    half    = 33'sd1 <<< (shift - 5'd1);
+    shifted = (value + half) >>> shift;
+    return shifted[19:0];
+  endfunction
+
+  // -rhu(p, 12) is (~p + 2048) >> 12, which saves the negation
+  logic [19:0] suh_re_q;
+  logic [19:0] xs_im_new;
+  logic [32:0] negated_round;
+  logic        x_write;
+
+  assign x_write       = m1_valid_q & m1_xs_q;
+  assign negated_round = (~product + 33'd2048) >>> 12;
+  assign xs_im_new     = negated_round[19:0];
+
+  always_ff @(posedge clk_core) begin
+    if (m1_valid_q && !m1_xs_q) begin
+      suh_re_q <= round_shift(product, 5'd16);
+    end
+  end
+
+  // lane X queue: XS, SUH
+  logic [42:0] x_entry [X_DEPTH];
+  logic [42:0] x_head;
+  logic [1:0]  x_write_q;
+  logic [1:0]  x_read_q;
+  logic [1:0]  x_stored_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || slice_start) begin
+      x_write_q  <= '0;
+      x_read_q   <= '0;
+      x_stored_q <= '0;
+      x_pop_q    <= 1'b0;
+    end else begin
+      if (x_write) begin
+        x_write_q <= (x_write_q == 2'(X_DEPTH - 1)) ? 2'd0 : x_write_q + 2'd1;
+      end
+      if (x_pop_q) begin
+        x_read_q <= (x_read_q == 2'(X_DEPTH - 1)) ? 2'd0 : x_read_q + 2'd1;
+      end
+      x_stored_q <= x_stored_q + {1'b0, x_write} - {1'b0, x_pop_q};
+      x_pop_q    <= d2s_issue;
+    end
+  end
+
+  for (genvar k = 0; k < X_DEPTH; k++) begin : gen_x_entry
+    logic        gated_clk;
+    logic [42:0] entry_q;
+
+    cfp_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (~rst_n | (x_write & (x_write_q == 2'(k)))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry_q <= {m1_s_q, xs_im_new, suh_re_q};
+    end
+
+    assign x_entry[k] = entry_q;
+  end
+
+  assign xs_valid = (x_stored_q + {1'b0, x_write} - {1'b0, x_pop_q}) != 2'd0;
+  always_comb begin
+    x_head = x_entry[0];
+    for (int k = 1; k < X_DEPTH; k++) begin
+      if (x_read_q == 2'(k)) begin
+        x_head = x_entry[k];
+      end
+    end
+  end
+
+  assign xs_head  = {round_shift(33'(signed'(constant_a)), {2'd0, x_head[42:40]}), x_head[39:20]};
+  assign suh_head = {x_head[19:0], round_shift(33'(signed'(sigma_fixed)), 5'd5 + {2'd0, x_head[42:40]})};
+
+  // per-context constants: UF and S from the LU, the imaginary part of XS from the D2S
+  logic [24:0] context_uf_q    [NODE_CONTEXTS];
+  logic [2:0]  context_s_q     [NODE_CONTEXTS];
+  logic [19:0] context_xs_im_q [NODE_CONTEXTS];
+
+  for (genvar c = 0; c < NODE_CONTEXTS; c++) begin : gen_context
+    logic        lu_clk;
+    logic        d2s_clk;
+    logic [24:0] uf_q;
+    logic [2:0]  s_q;
+    logic [19:0] xs_im_q;
+
+    cfp_clock_gate u_lu_gate (
+      .clk         (clk_core),
+      .enable      (~rst_n | (lu_issue & (lu_context == 4'(c)))),
+      .test_enable (scan_en),
+      .gated_clk   (lu_clk)
+    );
+
+    cfp_clock_gate u_d2s_gate (
+      .clk         (clk_core),
+      .enable      (~rst_n | (d2s_issue & (d2s_context == 4'(c)))),
+      .test_enable (scan_en),
+      .gated_clk   (d2s_clk)
+    );
+
+    always_ff @(posedge lu_clk) begin
+      uf_q <= u_head[27:3];
+      s_q  <= u_head[2:0];
+    end
+
+    always_ff @(posedge d2s_clk) begin
+      xs_im_q <= x_head[39:20];
+    end
+
+    assign context_uf_q[c]    = uf_q;
+    assign context_s_q[c]     = s_q;
+    assign context_xs_im_q[c] = xs_im_q;
+  end
+
+  logic [2:0]  addend_s;
+  logic [19:0] addend_xs_im;
+
+  always_comb begin
+    cordic_s     = '0;
+    cordic_uf    = '0;
+    cma_s        = '0;
+    addend_s     = '0;
+    addend_xs_im = '0;
+    for (int c = 0; c < NODE_CONTEXTS; c++) begin
+      if (cordic_context == 4'(c)) begin
+        cordic_s  = context_s_q[c];
+        cordic_uf = context_uf_q[c];
+      end
+      if (cma_context == 4'(c)) begin
+        cma_s = context_s_q[c];
+      end
+      if (addend_context == 4'(c)) begin
+        addend_s     = context_s_q[c];
+        addend_xs_im = context_xs_im_q[c];
+      end
+    end
+  end
+
+  assign addend_xs = {round_shift(33'(signed'(constant_a)), {2'd0, addend_s}), addend_xs_im};
+
+endmodule
