@@ -28,6 +28,12 @@ foreach module $blackboxes {
 }
 read_rtl -top $design {*}$read_args {*}$::env(VERILOG_FILES)
 
+# Logic is optimised over the module borders and then grouped back into its modules, so that every cell
+# carries its unit's name for the floorplan. Kept borders (-in_place) cost the tile 250 ps.
+if {[info exists ::env(SYNTH_UNIT_NAMES)] && $::env(SYNTH_UNIT_NAMES)} {
+  set_keep_hierarchy -all -across
+}
+
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
 synthesize -stages $results/stages
@@ -36,4 +42,4 @@ report_results
 report_cell_usage > $reports/synth_stat.txt
 report_estimate > $reports/synth_estimate.txt
 report_checks -path_count 20 > $reports/synth_checks.txt
-write_netlist $results/synth.v
+write_netlist -flat -paths $results/synth.v
