@@ -1,10 +1,10 @@
+# the including makefile keeps its own default goal
+flow_default_goal := $(.DEFAULT_GOAL)
+
 include tools/tools.mk
 include flow/common/asap7.mk
 
 design_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
-
-ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(ASAP7_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # tile
 
@@ -13,7 +13,7 @@ TILE_WORK = $(TILE_BUILD)/orfs
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cfp_tile/base
 TILE_RTL ?= $(call design_files,designs/cfp_tile.json)
 
-.PHONY: synth-tile floorplan-tile place-tile views-tile
+.PHONY: synth-tile floorplan-tile place-tile views-tile picture-tile
 
 synth-tile: $(TILE_BUILD)/synth.v
 
@@ -24,6 +24,7 @@ $(TILE_BUILD)/synth.v: export SLOW_LIB_FILES = $(ASAP7_SLOW_LIBS)
 $(TILE_BUILD)/synth.v: export DONT_USE_CELLS = $(ASAP7_DONT_USE) DFFASRHQN*
 $(TILE_BUILD)/synth.v: export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
 $(TILE_BUILD)/synth.v: export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+$(TILE_BUILD)/synth.v: export SYNTH_UNIT_NAMES = 1
 $(TILE_BUILD)/synth.v: $(TILE_RTL) constraints/cfp_tile.func.sdc tools/synth.tcl
 	$(call synthesize,$(TILE_BUILD),$(TILE_BUILD)/synth_reports,$(TILE_BUILD)/synth.log)
 
@@ -37,37 +38,161 @@ $(TILE_BUILD)/outline.mk: export CORE_MARGIN = 1.08
 $(TILE_BUILD)/outline.mk: $(TILE_BUILD)/synth.v flow/common/outline.tcl
 	$(call layout_script,flow/common/outline.tcl,$(TILE_BUILD)/outline.log)
 
-# the synthesized netlist and the layout's SDC take the place of the flow's own synthesis
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_BUILD)/synth.v
-	mkdir -p $(TILE_RESULTS)
-	cp $< $@
+# The synthesized netlist and the layout's SDC take the place of the flow's own synthesis. make is told
+# that they are old (-o), so it cannot see a new netlist or outline: the earlier stages are removed instead.
+TILE_STAGES = $(foreach folder,results logs reports objects,$(TILE_WORK)/$(folder)/asap7/cfp_tile/base)
 
-$(TILE_RESULTS)/1_2_yosys.sdc: flow/cfp_tile/flow.sdc constraints/cfp_tile.func.sdc
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_BUILD)/synth.v $(TILE_BUILD)/outline.mk constraints/cfp_tile.func.sdc \
+  $(wildcard flow/cfp_tile/*) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+	rm -rf $(TILE_STAGES)
 	mkdir -p $(TILE_RESULTS)
-	cp $< $@
+	cp $(TILE_BUILD)/synth.v $@
+	cp flow/cfp_tile/flow.sdc $(TILE_RESULTS)/1_2_yosys.sdc
 
-TILE_LAYOUT_INPUTS = $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_BUILD)/outline.mk
+TILE_LAYOUT_INPUTS = $(TILE_RESULTS)/1_2_yosys.v
 TILE_SKIP_SYNTH = -o $(abspath $(TILE_RESULTS)/1_2_yosys.v) -o $(abspath $(TILE_RESULTS)/1_2_yosys.sdc)
 
 floorplan-tile: $(TILE_LAYOUT_INPUTS)
 	$(call layout,flow/cfp_tile/config.mk,$(TILE_WORK),$(TILE_SKIP_SYNTH) floorplan)
 
-place-tile: export CHECK_ODB = $(TILE_RESULTS)/3_place.odb
-place-tile: export CHECK_TARGETS = flow/cfp_tile/targets.tcl
-place-tile: export CHECK_FLOW_CONFIG = flow/cfp_tile/config.mk
-place-tile: export CHECK_SITES = $(TILE_RESULTS)/bitslice_sites.tsv
-place-tile: export CHECK_REPORT = $(TILE_BUILD)/floorplan_check.rpt
-place-tile: export DEF_ODB = $(TILE_RESULTS)/3_place.odb
-place-tile: export DEF_FILE = $(TILE_BUILD)/placed.def
-place-tile: $(TILE_LAYOUT_INPUTS)
-	$(call layout,flow/cfp_tile/config.mk,$(TILE_WORK),$(TILE_SKIP_SYNTH) place)
-	$(call layout_script,flow/common/write_def.tcl,$(TILE_BUILD)/placed_def.log)
-	$(call layout_script,scripts/check_floorplan.tcl,$(TILE_BUILD)/floorplan_check.log)
+place-tile: $(TILE_BUILD)/placed.def
 
-views-tile: export VIEWS_ODB = $(TILE_RESULTS)/3_place.odb
-views-tile: export VIEWS_SDC = constraints/cfp_tile.func.sdc
-views-tile: export VIEWS_DIR = $(TILE_BUILD)/views
-views-tile: export VIEWS_LEFS = $(ASAP7_LEFS)
-views-tile:
-	mkdir -p $(TILE_BUILD)/views
-	$(foreach corner,slow fast,$(call views,$(corner))$(newline))
+# the placed DEF is written only once the floorplan check has passed
+$(TILE_BUILD)/placed.def: export CHECK_ODB = $(TILE_RESULTS)/3_place.odb
+$(TILE_BUILD)/placed.def: export CHECK_TARGETS = flow/cfp_tile/targets.tcl
+$(TILE_BUILD)/placed.def: export CHECK_FLOW_CONFIG = flow/cfp_tile/config.mk
+$(TILE_BUILD)/placed.def: export CHECK_SITES = $(TILE_RESULTS)/bitslice_sites.tsv
+$(TILE_BUILD)/placed.def: export CHECK_REPORT = $(TILE_BUILD)/floorplan_check.rpt
+$(TILE_BUILD)/placed.def: export DEF_ODB = $(TILE_RESULTS)/3_place.odb
+$(TILE_BUILD)/placed.def: export DEF_FILE = $(TILE_BUILD)/placed.def
+$(TILE_BUILD)/placed.def: export REPORT_LIBS = $(ASAP7_SLOW_LIBS)
+$(TILE_BUILD)/placed.def: export REPORT_ODB = $(TILE_RESULTS)/3_place.odb
+$(TILE_BUILD)/placed.def: export REPORT_SDC = constraints/cfp_tile.func.sdc
+$(TILE_BUILD)/placed.def: export REPORT_RC = $(ASAP7_DIR)/setRC.tcl
+$(TILE_BUILD)/placed.def: export REPORT_FILE = $(TILE_BUILD)/placed_ss.rpt
+$(TILE_BUILD)/placed.def: $(TILE_LAYOUT_INPUTS)
+	$(call layout,flow/cfp_tile/config.mk,$(TILE_WORK),$(TILE_SKIP_SYNTH) place)
+	$(call layout_script,scripts/check_floorplan.tcl,$(TILE_BUILD)/floorplan_check.log)
+	$(call layout_script,flow/common/placed_report.tcl,$(TILE_BUILD)/placed_report.log)
+	$(call layout_script,flow/common/write_def.tcl,$(TILE_BUILD)/placed_def.log)
+
+# Views of the placed tile for the top: the abstract, and a timing model for each corner, each written in
+# a session of its own from an SDC without the driving cell, which would count into every arc.
+TILE_VIEWS = $(TILE_BUILD)/views
+TILE_VIEW_DEF ?= $(TILE_BUILD)/placed.def
+
+views-tile: $(TILE_VIEWS)/cfp_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/cfp_tile_$(corner).lib)
+
+$(TILE_VIEWS)/views.sdc: constraints/cfp_tile.func.sdc
+	mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(TILE_VIEWS)/cfp_tile.lef: export ABSTRACT_LEFS = $(ASAP7_LEFS)
+$(TILE_VIEWS)/cfp_tile.lef: export ABSTRACT_DEF = $(TILE_VIEW_DEF)
+$(TILE_VIEWS)/cfp_tile.lef: export ABSTRACT_FILE = $@
+$(TILE_VIEWS)/cfp_tile.lef: $(TILE_VIEW_DEF) flow/cfp_tile/abstract.tcl
+	mkdir -p $(TILE_VIEWS)
+	$(call layout_script,flow/cfp_tile/abstract.tcl,$(TILE_VIEWS)/abstract.log)
+
+$(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_LEFS = $(ASAP7_LEFS)
+$(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_DEF = $(TILE_VIEW_DEF)
+$(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_SDC = $(TILE_VIEWS)/views.sdc
+$(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_RC = $(ASAP7_DIR)/setRC.tcl
+$(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_FILE = $@
+$(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_LIBRARY = cfp_tile_$*
+$(TILE_VIEWS)/cfp_tile_ss.lib: export VIEWS_LIBS = $(call asap7_libs,SS)
+$(TILE_VIEWS)/cfp_tile_tt.lib: export VIEWS_LIBS = $(call asap7_libs,TT)
+$(TILE_VIEWS)/cfp_tile_ff.lib: export VIEWS_LIBS = $(call asap7_libs,FF)
+$(TILE_VIEWS)/cfp_tile_%.lib: $(TILE_VIEW_DEF) $(TILE_VIEWS)/views.sdc flow/common/timing_model.tcl
+	$(call layout_script,flow/common/timing_model.tcl,$(TILE_VIEWS)/timing_model_$*.log)
+
+# placed tile, coloured by unit
+KLAYOUT ?= klayout
+TILE_UNITS = params:u_params. node_gen:u_node_gen. seq:u_seq. ctx_rf:u_ctx_rf. cordic:u_cordic. \
+  cma:u_cma. strike_rot:u_strike_rot. strike_acc:u_strike_acc.
+
+picture-tile: $(TILE_BUILD)/tile_placed.png
+
+$(TILE_BUILD)/tile_placed.png: $(TILE_BUILD)/placed.def flow/common/picture.py
+	$(KLAYOUT) -zz -r flow/common/picture.py -rd def=$< -rd lefs="$(ASAP7_LEFS)" -rd out=$@ \
+	  -rd groups="$(TILE_UNITS)" -rd width=800 > $(TILE_BUILD)/picture.log 2>&1 || (tail -20 $(TILE_BUILD)/picture.log; exit 1)
+
+# top
+
+include flow/cfp_top/floorplan.mk
+
+TOP_BUILD = build/cfp_top
+TOP_WORK = $(TOP_BUILD)/orfs
+TOP_RESULTS = $(TOP_WORK)/results/asap7/cfp_top/base
+TOP_RTL ?= $(call design_files,designs/cfp_top.json)
+TILE_VIEW_FILES = $(TILE_VIEWS)/cfp_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/cfp_tile_$(corner).lib)
+
+.PHONY: synth-top floorplan-top place-top picture-top
+
+synth-top: $(TOP_BUILD)/synth.v
+
+# the tile is a black box, timed by its slow view
+$(TOP_BUILD)/synth.v: export DESIGN_NAME = cfp_top
+$(TOP_BUILD)/synth.v: export VERILOG_FILES = $(TOP_RTL)
+$(TOP_BUILD)/synth.v: export SDC_FILE = constraints/cfp_top.func.sdc
+$(TOP_BUILD)/synth.v: export SLOW_LIB_FILES = $(ASAP7_SLOW_LIBS) $(TILE_VIEWS)/cfp_tile_ss.lib
+$(TOP_BUILD)/synth.v: export DONT_USE_CELLS = $(ASAP7_DONT_USE)
+$(TOP_BUILD)/synth.v: export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+$(TOP_BUILD)/synth.v: export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+$(TOP_BUILD)/synth.v: export SYNTH_BLACKBOXES = cfp_tile
+$(TOP_BUILD)/synth.v: $(TOP_RTL) constraints/cfp_top.func.sdc tools/synth.tcl $(TILE_VIEWS)/cfp_tile_ss.lib
+	$(call synthesize,$(TOP_BUILD),$(TOP_BUILD)/synth_reports,$(TOP_BUILD)/synth.log)
+
+$(TOP_BUILD)/outline.mk: export OUTLINE_LEFS = $(ASAP7_LEFS) $(TILE_VIEWS)/cfp_tile.lef
+$(TOP_BUILD)/outline.mk: export OUTLINE_NETLIST = $(TOP_BUILD)/synth.v
+$(TOP_BUILD)/outline.mk: export OUTLINE_FILE = $@
+$(TOP_BUILD)/outline.mk: export CORE_MARGIN = 1.08
+$(TOP_BUILD)/outline.mk: $(TOP_BUILD)/synth.v $(TILE_VIEWS)/cfp_tile.lef flow/cfp_top/outline.tcl flow/cfp_top/floorplan.mk
+	$(call layout_script,flow/cfp_top/outline.tcl,$(TOP_BUILD)/outline.log)
+
+TOP_STAGES = $(foreach folder,results logs reports objects,$(TOP_WORK)/$(folder)/asap7/cfp_top/base)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk $(TILE_VIEW_FILES) constraints/cfp_top.func.sdc \
+  $(wildcard flow/cfp_top/*) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+	rm -rf $(TOP_STAGES)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth.v $@
+	cp flow/cfp_top/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+TOP_SKIP_SYNTH = -o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
+
+floorplan-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(call layout,flow/cfp_top/config.mk,$(TOP_WORK),$(TOP_SKIP_SYNTH) floorplan)
+
+place-top: $(TOP_BUILD)/placed.def
+
+# the placed DEF is written only once the floorplan check has passed
+$(TOP_BUILD)/placed.def: export CHECK_ODB = $(TOP_RESULTS)/3_place.odb
+$(TOP_BUILD)/placed.def: export CHECK_TARGETS = flow/cfp_top/targets.tcl
+$(TOP_BUILD)/placed.def: export CHECK_FLOW_CONFIG = flow/cfp_top/config.mk
+$(TOP_BUILD)/placed.def: export CHECK_REPORT = $(TOP_BUILD)/floorplan_check.rpt
+$(TOP_BUILD)/placed.def: export DEF_ODB = $(TOP_RESULTS)/3_place.odb
+$(TOP_BUILD)/placed.def: export DEF_FILE = $(TOP_BUILD)/placed.def
+$(TOP_BUILD)/placed.def: export REPORT_LIBS = $(ASAP7_SLOW_LIBS) $(TILE_VIEWS)/cfp_tile_ss.lib
+$(TOP_BUILD)/placed.def: export REPORT_ODB = $(TOP_RESULTS)/3_place.odb
+$(TOP_BUILD)/placed.def: export REPORT_SDC = constraints/cfp_top.func.sdc
+$(TOP_BUILD)/placed.def: export REPORT_RC = $(ASAP7_DIR)/setRC.tcl
+$(TOP_BUILD)/placed.def: export REPORT_FILE = $(TOP_BUILD)/placed_ss.rpt
+$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v
+	$(call layout,flow/cfp_top/config.mk,$(TOP_WORK),$(TOP_SKIP_SYNTH) place)
+	$(call layout_script,scripts/check_floorplan.tcl,$(TOP_BUILD)/floorplan_check.log)
+	$(call layout_script,flow/common/placed_report.tcl,$(TOP_BUILD)/placed_report.log)
+	$(call layout_script,flow/common/write_def.tcl,$(TOP_BUILD)/placed_def.log)
+
+# placed top, the registers of the spine's units coloured (the top is synthesized flat, so its gates
+# carry no unit's name)
+TOP_UNITS = ahb:u_ahb_regs. crossings:u_cfg_cdc.,u_*_reset_sync. ingress:u_ingress. slice_ctrl:u_slice_ctrl. \
+  broadcast:gen_column[*].u_bcast_stage. reduction:gen_column[*].u_reduce_stage. egress:u_egress.
+
+picture-top: $(TOP_BUILD)/top_placed.png
+
+$(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/placed.def flow/common/picture.py
+	$(KLAYOUT) -zz -r flow/common/picture.py -rd def=$< -rd lefs="$(ASAP7_LEFS) $(TILE_VIEWS)/cfp_tile.lef" -rd out=$@ \
+	  -rd groups="$(TOP_UNITS)" -rd macros=cfp_tile -rd width=1600 > $(TOP_BUILD)/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
+
+.DEFAULT_GOAL := $(flow_default_goal)

@@ -66,9 +66,11 @@ proc layer_level {name} {
 # outline
 set width [expr {[$core dx] / $dbu}]
 set height [expr {[$core dy] / $dbu}]
-set aspect [expr {$height / $width}]
-result [expr {abs($aspect - [dict get $targets aspect]) <= [dict get $targets aspect_tolerance]}] aspect \
-  [format "core %.2f x %.2f um, height/width %.3f, target %.3f" $width $height $aspect [dict get $targets aspect]]
+if {[dict exists $targets aspect]} {
+  set aspect [expr {$height / $width}]
+  result [expr {abs($aspect - [dict get $targets aspect]) <= [dict get $targets aspect_tolerance]}] aspect \
+    [format "core %.2f x %.2f um, height/width %.3f, target %.3f" $width $height $aspect [dict get $targets aspect]]
+}
 
 set cell_area 0.0
 set macro_area 0.0
@@ -146,7 +148,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set supply_target [dict get $targets supply_pins]
-result [expr {[dict keys $supply_layers] eq [list $supply_target]}] supply_pins "supply pins on [dict keys $supply_layers], target $supply_target"
+result [expr {[lsort [dict keys $supply_layers]] eq [lsort $supply_target]}] supply_pins "supply pins on [lsort [dict keys $supply_layers]], target $supply_target"
 
 # reserved bands: routing obstructions that cover the share of the layer's tracks, with no supply wire in them
 if {[dict exists $targets reserved]} {
@@ -249,7 +251,8 @@ proc clock_port {net} {
   return $port
 }
 
-# scan inputs and scan outputs that a net reaches, through buffers and inverters
+# Scan inputs and scan outputs that a net reaches, through buffers and inverters. A hardened block's
+# scan input counts as a stage, whose chain leaves by the block's scan output of the same index.
 proc scan_loads {net {depth 0}} {
   set flops {}
   set outputs {}
@@ -267,7 +270,9 @@ proc scan_loads {net {depth 0}} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend flops $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
+      lappend flops [list $inst $chain]
+    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 64} {
       foreach out [$inst getITerms] {
         if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
           lassign [scan_loads [$out getNet] [expr {$depth + 1}]] more ends
@@ -306,7 +311,8 @@ foreach bterm [$block getBTerms] {
   set length 0
   set last ""
   set ended ""
-  while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+  set blocks 0
+  while {$net ne "NULL" && $length <= [dict size $scan_flops] && $blocks < 64} {
     lassign [scan_loads $net] next outputs
     if {[llength $outputs]} {
       set ended [lindex $outputs 0]
@@ -317,8 +323,14 @@ foreach bterm [$block getBTerms] {
       }
       break
     }
-    set next [lindex $next 0]
+    lassign [lindex $next 0] next block_chain
     set name [$next getName]
+    if {$block_chain ne ""} {
+      dict set clocks [clock_port [[$next findITerm clk_core] getNet]] 1
+      incr blocks
+      set net [[$next findITerm "scan_out\[$block_chain\]"] getNet]
+      continue
+    }
     if {[dict get $scan_flops $name]} {
       lappend chain_faults "$name twice"
       break
@@ -339,7 +351,7 @@ foreach bterm [$block getBTerms] {
     lappend chain_faults "scan_in\[$index\] ends on synchronizer stage $last"
   }
   dict lappend chain_clocks [lindex [dict keys $clocks] 0] $index
-  lappend chain_lengths $length
+  lappend chain_lengths [expr {$blocks ? "$length+$blocks blocks" : $length}]
 }
 set loose [llength [lsearch -all [dict values $scan_flops] 0]]
 set counts [dict map {clock chains} $chain_clocks {llength $chains}]

@@ -14,6 +14,7 @@ export SDC_FILE = $(PROJECT_ROOT)/flow/cfp_tile/flow.sdc
 include $(PROJECT_ROOT)/build/cfp_tile/outline.mk
 
 # floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/cfp_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/cfp_tile/post_floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/cfp_tile/pdn.tcl

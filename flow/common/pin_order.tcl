@@ -5,26 +5,35 @@ proc bit_index {name} {
   return 0
 }
 
-# signal ports in the order of the name patterns, each bus from bit 0 up
-proc ordered_ports {patterns} {
-  set block [ord::get_db_block]
+proc signal_ports {} {
   set names {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend names [$bterm getName]
     }
-    lappend names [$bterm getName]
   }
+  return $names
+}
+
+# signal ports in the order of the name patterns, each bus from bit 0 up; a port that an earlier
+# pattern took is not taken again
+proc ordered_ports_of {patterns {taken {}}} {
   set ordered {}
   foreach pattern $patterns {
-    set group [lsearch -all -inline -glob $names $pattern]
+    set group [lsearch -all -inline -glob [signal_ports] $pattern]
     foreach name [lsort -command compare_bits $group] {
-      if {$name ni $ordered} {
+      if {$name ni $ordered && $name ni $taken} {
         lappend ordered $name
       }
     }
   }
-  foreach name $names {
+  return $ordered
+}
+
+# the same for all signal ports, each of which must match a pattern
+proc ordered_ports {patterns} {
+  set ordered [ordered_ports_of $patterns]
+  foreach name [signal_ports] {
     if {$name ni $ordered} {
       utl::error FLW 901 "port $name matches no pin group"
     }

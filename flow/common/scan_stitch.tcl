@@ -50,6 +50,34 @@ proc clock_source {net} {
   return $source
 }
 
+proc block_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# the net behind the one buffer that a net drives, or NULL
+proc buffer_output {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return NULL
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -111,9 +139,33 @@ dict for {source flops} $domains {
       set net [odb::dbNet_create $block "scan_in\[$port\]"]
       $scan_in connect $net
     }
+
+    # Where the port already leads into a hardened block's chain (each tile's, at the top), the
+    # flip-flops go between the port and the block, and the block's chain keeps the scan output.
+    # The port's own buffer and repeaters, where placement added them, stay in front of them.
+    set behind $net
+    while {![llength [block_loads $behind]] && [set next [buffer_output $behind]] ne "NULL"} {
+      set behind $next
+    }
+    if {[llength [block_loads $behind]]} {
+      set net $behind
+    }
+    set block_pins [block_loads $net]
+    foreach iterm $block_pins {
+      $iterm disconnect
+    }
+
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set net [output_net $inst QN]
+    }
+
+    if {[llength $block_pins]} {
+      foreach iterm $block_pins {
+        $iterm connect $net
+      }
+      utl::info FLW 944 "scan chain $port on $source: [llength $order] flip-flops ahead of [[[lindex $block_pins 0] getInst] getName]"
+      continue
     }
 
     # the RTL ties the scan output low, and the chain's last stage takes over the port

@@ -1,0 +1,38 @@
+export DESIGN_NAME = cfp_top
+export PLATFORM = asap7
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PROJECT_ROOT)/build/cfp_tile/views/cfp_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT_ROOT)/build/cfp_tile/views/cfp_tile_ff.lib
+export ADDITIONAL_LEFS = $(PROJECT_ROOT)/build/cfp_tile/views/cfp_tile.lef
+
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/cfp_top/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/flow/cfp_top/flow.sdc
+
+# outline: two rows of tiles about a spine whose height follows from the top's cells
+include $(PROJECT_ROOT)/flow/cfp_top/floorplan.mk
+include $(PROJECT_ROOT)/build/cfp_top/outline.mk
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/cfp_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/cfp_top/tiles.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(PROJECT_ROOT)/flow/cfp_top/pdn.tcl
+
+# routing layers: signals up to M7, M8 and M9 carry only power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
+# scan: a clk_core chain through each tile, and one clk_fabric chain
+export SCAN_CHAINS = clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} clk_fabric {16}
