@@ -12,6 +12,7 @@
     "rtl/cfp_node_gen.sv",
     "rtl/cfp_seq.sv",
     "rtl/cfp_ctx_rf.sv",
+    "rtl/cfp_add.sv",
     "rtl/cfp_cordic_stage.sv",
     "rtl/cfp_cordic.sv",
     "rtl/cfp_cma.sv",
@@ -21,9 +22,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.9375, "target_ns": 0.9375}
+    {
+      "port": "clk_core",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cfp_tb",
     "files": [
@@ -47,7 +56,9 @@
       "tb/cfp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
@@ -66,11 +77,19 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/cfp_tile/config.mk",
-    "sdc": ["constraints/cfp_tile.func.sdc", "constraints/cfp_tile.shift.sdc"]
+    "sdc": [
+      "constraints/cfp_tile.func.sdc",
+      "constraints/cfp_tile.shift.sdc"
+    ]
   },
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Design of Hardware Efficient Modulated Filter Bank for EEG Signals Feature Extraction"]
+    "documents": [
+      "Design of Hardware Efficient Modulated Filter Bank for EEG Signals Feature Extraction"
+    ]
   }
 }

@@ -14,6 +14,7 @@
     "rtl/cfp_node_gen.sv",
     "rtl/cfp_seq.sv",
     "rtl/cfp_ctx_rf.sv",
+    "rtl/cfp_add.sv",
     "rtl/cfp_cordic_stage.sv",
     "rtl/cfp_cordic.sv",
     "rtl/cfp_cma.sv",
@@ -38,18 +39,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.9375, "target_ns": 0.9375},
-    {"port": "clk_fabric", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fabric_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cfp_tb",
-    "files": ["tb/cfp_tb.sv"],
+    "files": [
+      "tb/cfp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
@@ -63,15 +84,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/cfp_model.py",
-  "macros": ["cfp_tile"],
+  "macros": [
+    "cfp_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/cfp_top/config.mk",
-    "sdc": ["constraints/cfp_top.func.sdc", "constraints/cfp_top.shift.sdc"]
+    "sdc": [
+      "constraints/cfp_top.func.sdc",
+      "constraints/cfp_top.shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_slice_cycles", "claimed": null},
+  "goal": {
+    "figure": "bench_slice_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Design of Hardware Efficient Modulated Filter Bank for EEG Signals Feature Extraction"]
+    "documents": [
+      "Design of Hardware Efficient Modulated Filter Bank for EEG Signals Feature Extraction"
+    ]
   }
 }

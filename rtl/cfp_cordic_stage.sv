@@ -72,8 +72,20 @@ module cfp_cordic_stage #(
 
   assign subtract_x = up ^ hyperbolic;
   assign subtract_y = ~up;
-  assign x_next     = in_x + (delta_x ^ {20{subtract_x}}) + 20'(subtract_x);
-  assign y_next     = in_y + (delta_y ^ {20{subtract_y}}) + 20'(subtract_y);
+
+  cfp_add #(.WIDTH(20)) u_add_x (
+    .a        (in_x),
+    .b        (delta_x ^ {20{subtract_x}}),
+    .carry_in (subtract_x),
+    .sum      (x_next)
+  );
+
+  cfp_add #(.WIDTH(20)) u_add_y (
+    .a        (in_y),
+    .b        (delta_y ^ {20{subtract_y}}),
+    .carry_in (subtract_y),
+    .sum      (y_next)
+  );
 
   // the last stages add no angle in either mode
   if (CIRC_ANGLE[INDEX] == 0 && (HYP_ANGLE[INDEX] == 0 || CIRCULAR_ROTATION_ONLY)) begin : gen_no_angle
@@ -81,8 +93,14 @@ module cfp_cordic_stage #(
   end else begin : gen_angle
     logic [17:0] angle;
 
-    assign angle  = hyperbolic ? 18'(HYP_ANGLE[INDEX]) : 18'(CIRC_ANGLE[INDEX]);
-    assign z_next = in_z + (angle ^ {18{up}}) + 18'(up);
+    assign angle = hyperbolic ? 18'(HYP_ANGLE[INDEX]) : 18'(CIRC_ANGLE[INDEX]);
+
+    cfp_add #(.WIDTH(18)) u_add_z (
+      .a        (in_z),
+      .b        (angle ^ {18{up}}),
+      .carry_in (up),
+      .sum      (z_next)
+    );
   end
 
   always_ff @(posedge clk) begin

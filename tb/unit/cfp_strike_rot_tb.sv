@@ -130,10 +130,6 @@ module cfp_strike_rot_tb;
       return;
     end
 
-    if (queue_space !== 3'(4 - ref_used)) begin
-      fail($sformatf("queue_space %0d, expected %0d", queue_space, 4 - ref_used));
-    end
-
     if (expect_valid[slot]) begin
       if (acc_valid !== 1'b1 || acc_strike !== 4'(expect_strike[slot]) || acc_load !== expect_load[slot]
           || last_done !== expect_last[slot]
@@ -162,6 +158,11 @@ module cfp_strike_rot_tb;
     seen_full         += int'(ref_used == 4);
     seen_kt_wait      += int'(!ref_busy && head_ready && !kt_ready);
     seen_back_to_back += int'(start && ref_end_cycle == now - 1);
+    // an entry that starts rotating in this cycle already counts as free
+    if (queue_space !== 3'(4 - ref_used + int'(start))) begin
+      fail($sformatf("queue_space %0d, expected %0d", queue_space, 4 - ref_used + int'(start)));
+    end
+
     issue       = ref_busy || start;
     strike      = start ? 0 : ref_strike;
     if (start) begin
@@ -249,7 +250,7 @@ module cfp_strike_rot_tb;
     end
 
     // FIN issue when the queue has room, at a random rate; the queue count of this cycle
-    // is the reference's, which the check above holds equal to queue_space
+    // is the reference's, which the check above holds equal to queue_space less a starting entry
     if (next_node < slice_first[slice] + slice_nodes[slice] && ref_used < 4 && $urandom_range(3) != 0) begin
       fin_issue <= 1'b1;
       fin_uf    <= node_uf[next_node];
