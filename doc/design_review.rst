@@ -143,4 +143,4 @@ argument.
      - N and U move together on a commit write. The pair is sampled with beat
        0 and kept with the slice. STATUS.CFG_PENDING shows when the commit has
        reached clk_core.
-     - +test=config, +test=grid
+     - +test=config
