@@ -13,6 +13,8 @@
     "rtl/cfp_seq.sv",
     "rtl/cfp_ctx_rf.sv",
     "rtl/cfp_add.sv",
+    "rtl/cfp_csa_tree.sv",
+    "rtl/cfp_mul.sv",
     "rtl/cfp_cordic_stage.sv",
     "rtl/cfp_cordic.sv",
     "rtl/cfp_cma.sv",

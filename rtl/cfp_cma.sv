@@ -16,17 +16,22 @@ module cfp_cma #(
   input  logic                in_c_negate,
   input  logic                in_wrap_im,
 
-  input  logic signed [19:0]  a1_re,
-  input  logic signed [19:0]  a1_im,
-  input  logic signed [19:0]  b1_re,
-  input  logic signed [19:0]  b1_im,
-  input  logic signed [19:0]  a2_re,
-  input  logic signed [19:0]  a2_im,
-  input  logic signed [19:0]  b2_re,
-  input  logic signed [19:0]  b2_im,
+  // operands: the read ports feed a1, b1 and a2 where their flags are set, the other inputs otherwise
+  input  logic [39:0]         read_0,
+  input  logic [39:0]         read_1,
+  input  logic                a1_port_0,
+  input  logic                a1_port_1,
+  input  logic                b1_port_1,
+  input  logic                a2_port_1,
+  input  logic [39:0]         a1_other,
+  input  logic [39:0]         b1_other,
+  input  logic [39:0]         a2_other,
+  input  logic [39:0]         b2,
   input  logic signed [19:0]  c_re,
   input  logic signed [19:0]  c_im,
 
+  output logic                ahead_valid,
+  output logic [TAG_WIDTH-1:0] ahead_tag,
   output logic                out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
   output logic [19:0]         re_q,
@@ -111,22 +116,47 @@ module cfp_cma #(
     .gated_clk   (operand_clk)
   );
 
+  // The read data enter the operand registers through one and-or level; every select and the
+  // operands that do not come from the register file are early.
+  logic        diag_1;
+  logic        diag_2;
+  logic [19:0] port_0_a;
+  logic [19:0] port_1_a;
+  logic [19:0] port_0_re_ri;
+  logic [19:0] port_0_im_ri;
+  logic [19:0] port_1_re_ri;
+  logic [19:0] port_1_im_ri;
+  logic [19:0] port_1_b;
+  logic [39:0] other_a;
+  logic [19:0] other_ri;
+  logic [39:0] other_b;
+
+  assign diag_1       = in_modifiers_1[DIAG];
+  assign diag_2       = second_modifiers_q[DIAG];
+  assign port_0_a     = {20{in_valid & a1_port_0}};
+  assign port_1_a     = {20{(in_valid & a1_port_1) | (~in_valid & a2_port_1)}};
+  assign port_0_re_ri = {20{in_valid & ~diag_1 & a1_port_0}};
+  assign port_0_im_ri = {20{in_valid & diag_1 & a1_port_0}};
+  assign port_1_re_ri = {20{(in_valid & ~diag_1 & a1_port_1) | (~in_valid & ~diag_2 & a2_port_1)}};
+  assign port_1_im_ri = {20{(in_valid & diag_1 & a1_port_1) | (~in_valid & diag_2 & a2_port_1)}};
+  assign port_1_b     = {20{in_valid & b1_port_1}};
+  assign other_a      = in_valid ? a1_other : a2_other;
+  assign other_ri     = in_valid ? (diag_1 ? a1_other[19:0] : a1_other[39:20])
+                                 : (diag_2 ? a2_other[19:0] : a2_other[39:20]);
+  assign other_b      = in_valid ? b1_other : b2;
+
   always_ff @(posedge operand_clk) begin
+    a_re_q <= (port_0_a & read_0[39:20]) | (port_1_a & read_1[39:20]) | other_a[39:20];
+    a_im_q <= (port_0_a & read_0[19:0]) | (port_1_a & read_1[19:0]) | other_a[19:0];
+    a_ri_q <= (port_0_re_ri & read_0[39:20]) | (port_0_im_ri & read_0[19:0])
+            | (port_1_re_ri & read_1[39:20]) | (port_1_im_ri & read_1[19:0]) | other_ri;
+    b_re_q <= (port_1_b & read_1[39:20]) | other_b[39:20];
+    b_im_q <= (port_1_b & read_1[19:0]) | other_b[19:0];
     if (in_valid) begin
-      a_re_q      <= a1_re;
-      a_im_q      <= a1_im;
-      a_ri_q      <= in_modifiers_1[DIAG] ? a1_im : a1_re;
-      b_re_q      <= b1_re;
-      b_im_q      <= b1_im;
       modifiers_q <= in_modifiers_1;
       shift_re_q  <= in_shift_1_re;
       shift_im_q  <= in_shift_1_im;
     end else begin
-      a_re_q      <= a2_re;
-      a_im_q      <= a2_im;
-      a_ri_q      <= second_modifiers_q[DIAG] ? a2_im : a2_re;
-      b_re_q      <= b2_re;
-      b_im_q      <= b2_im;
       modifiers_q <= second_modifiers_q;
       shift_re_q  <= second_shift_q;
       shift_im_q  <= second_shift_q;
@@ -155,45 +185,66 @@ module cfp_cma #(
   assign ir_enable       = ~modifiers_q[DIAG] & ~modifiers_q[REAL_A];
   assign ir_negate       = modifiers_q[NEGATE] ^ sign_a;
 
-  // stage M1: each real product as three partial products over 6, 7 and 7 bits of b
-  function automatic logic [80:0] parts(input logic signed [19:0] a, input logic [19:0] b);
-    logic signed [26:0] high;
-    logic signed [26:0] middle;
-    logic signed [26:0] low;
-    high   = a * $signed(b[19:14]);
-    middle = a * $signed({1'b0, b[13:7]});
-    low    = a * $signed({1'b0, b[6:0]});
-    return {high, middle, low};
-  endfunction
+  // stage M1: each real product, signed and masked, reduced to a sum and a carry row; the
+  // rounding half rides in the rr and ri trees
+  logic [40:0] round_re;
+  logic [40:0] round_im;
+  logic [40:0] rr_sum;
+  logic [40:0] rr_carry;
+  logic [40:0] ii_sum;
+  logic [40:0] ii_carry;
+  logic [40:0] ri_sum;
+  logic [40:0] ri_carry;
+  logic [40:0] ir_sum;
+  logic [40:0] ir_carry;
+
+  assign round_re = 41'd1 << (shift_re_q - 5'd1);
+  assign round_im = 41'd1 << (shift_im_q - 5'd1);
+
+  cfp_mul #(.A_WIDTH(20), .B_WIDTH(20), .WIDTH(41)) u_rr (
+    .a      (a_re_q),
+    .b      (b_re_q),
+    .negate (rr_negate),
+    .addend (round_re),
+    .sum    (rr_sum),
+    .carry  (rr_carry)
+  );
+
+  cfp_mul #(.A_WIDTH(20), .B_WIDTH(20), .ADDEND(1'b0), .WIDTH(41)) u_ii (
+    .a      (a_im_q),
+    .b      (b_im_q & {20{ii_re_enable}}),
+    .negate (ii_re_negate),
+    .addend ('0),
+    .sum    (ii_sum),
+    .carry  (ii_carry)
+  );
+
+  cfp_mul #(.A_WIDTH(20), .B_WIDTH(20), .WIDTH(41)) u_ri (
+    .a      (a_ri_q),
+    .b      (b_im_q & {20{first_im_enable}}),
+    .negate (first_im_negate),
+    .addend (round_im),
+    .sum    (ri_sum),
+    .carry  (ri_carry)
+  );
+
+  cfp_mul #(.A_WIDTH(20), .B_WIDTH(20), .ADDEND(1'b0), .WIDTH(41)) u_ir (
+    .a      (a_im_q),
+    .b      (b_re_q & {20{ir_enable}}),
+    .negate (ir_negate),
+    .addend ('0),
+    .sum    (ir_sum),
+    .carry  (ir_carry)
+  );
 
   logic               m1_valid_q;
   logic               m1_second_q;
-  logic [80:0]        rr_q;
-  logic [80:0]        ii_q;
-  logic [80:0]        ri_q;
-  logic [80:0]        ir_q;
-  logic               rr_negate_q;
-  logic               ii_re_enable_q;
-  logic               ii_re_negate_q;
-  logic               first_im_enable_q;
-  logic               first_im_negate_q;
-  logic               ir_enable_q;
-  logic               ir_negate_q;
+  logic [81:0]        rr_q;
+  logic [81:0]        ii_q;
+  logic [81:0]        ri_q;
+  logic [81:0]        ir_q;
   logic [4:0]         m1_shift_re_q;
   logic [4:0]         m1_shift_im_q;
-  logic [40:0]        round_re_q;
-  logic [40:0]        round_im_q;
-
-  // half an output step for rounding, plus the ones that complete the inverted rows
-  logic [40:0] round_re;
-  logic [40:0] round_im;
-
-  assign round_re = (41'd1 << (shift_re_q - 5'd1))
-                  + {39'd0, rr_negate, rr_negate}
-                  + {39'd0, ii_re_enable & ii_re_negate, ii_re_enable & ii_re_negate};
-  assign round_im = (41'd1 << (shift_im_q - 5'd1))
-                  + {39'd0, first_im_enable & first_im_negate, first_im_enable & first_im_negate}
-                  + {39'd0, ir_enable & ir_negate, ir_enable & ir_negate};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -205,47 +256,52 @@ module cfp_cma #(
 
   // the ri product is ai bi under diag: its a operand was chosen at capture
   always_ff @(posedge clk_core) begin
-    m1_second_q       <= product_second_q;
-    rr_q              <= parts(a_re_q, b_re_q);
-    ii_q              <= parts(a_im_q, b_im_q);
-    ri_q              <= parts(a_ri_q, b_im_q);
-    ir_q              <= parts(a_im_q, b_re_q);
-    rr_negate_q       <= rr_negate;
-    ii_re_enable_q    <= ii_re_enable;
-    ii_re_negate_q    <= ii_re_negate;
-    first_im_enable_q <= first_im_enable;
-    first_im_negate_q <= first_im_negate;
-    ir_enable_q       <= ir_enable;
-    ir_negate_q       <= ir_negate;
-    m1_shift_re_q     <= shift_re_q;
-    m1_shift_im_q     <= shift_im_q;
-    round_re_q        <= round_re;
-    round_im_q        <= round_im;
+    m1_second_q   <= product_second_q;
+    rr_q          <= {rr_carry, rr_sum};
+    ii_q          <= {ii_carry, ii_sum};
+    ri_q          <= {ri_carry, ri_sum};
+    ir_q          <= {ir_carry, ir_sum};
+    m1_shift_re_q <= shift_re_q;
+    m1_shift_im_q <= shift_im_q;
   end
 
-  // stage M2: signed sum of the partial products and the rounding half
-  function automatic logic [40:0] rows(input logic [80:0] value, input logic enable, input logic negate);
-    logic [40:0] high;
-    logic [40:0] middle;
-    logic [40:0] low;
-    high   = 41'($signed(value[80:54])) << 14;
-    middle = 41'($signed(value[53:27])) << 7;
-    low    = 41'($signed(value[26:0]));
-    if (!enable) begin
-      return '0;
-    end
-    return negate ? (~high + ~middle + ~low) : (high + middle + low);
-  endfunction
-
+  // stage M2: sum of the two row pairs
+  logic [40:0]        sum_re_row;
+  logic [40:0]        carry_re_row;
+  logic [40:0]        sum_im_row;
+  logic [40:0]        carry_im_row;
   logic signed [40:0] sum_re;
   logic signed [40:0] sum_im;
 
-  assign sum_re = rows(rr_q, 1'b1, rr_negate_q)
-                + rows(ii_q, ii_re_enable_q, ii_re_negate_q)
-                + round_re_q;
-  assign sum_im = rows(ri_q, first_im_enable_q, first_im_negate_q)
-                + rows(ir_q, ir_enable_q, ir_negate_q)
-                + round_im_q;
+  cfp_csa_tree #(.WIDTH(41), .ROWS(4)) u_tree_re (.rows({rr_q, ii_q}), .sum(sum_re_row), .carry(carry_re_row));
+  cfp_csa_tree #(.WIDTH(41), .ROWS(4)) u_tree_im (.rows({ri_q, ir_q}), .sum(sum_im_row), .carry(carry_im_row));
+
+  // the top bits are added for both carries from the low 30 and chosen late, a carry select
+  logic [30:0] low_re;
+  logic [30:0] low_im;
+  logic [10:0] high_re [2];
+  logic [10:0] high_im [2];
+
+  cfp_add #(.WIDTH(31)) u_low_re (
+    .a ({1'b0, sum_re_row[29:0]}), .b ({1'b0, carry_re_row[29:0]}), .carry_in (1'b0), .sum (low_re)
+  );
+
+  cfp_add #(.WIDTH(31)) u_low_im (
+    .a ({1'b0, sum_im_row[29:0]}), .b ({1'b0, carry_im_row[29:0]}), .carry_in (1'b0), .sum (low_im)
+  );
+
+  for (genvar k = 0; k < 2; k++) begin : gen_high
+    cfp_add #(.WIDTH(11)) u_high_re (
+      .a (sum_re_row[40:30]), .b (carry_re_row[40:30]), .carry_in (1'(k)), .sum (high_re[k])
+    );
+
+    cfp_add #(.WIDTH(11)) u_high_im (
+      .a (sum_im_row[40:30]), .b (carry_im_row[40:30]), .carry_in (1'(k)), .sum (high_im[k])
+    );
+  end
+
+  assign sum_re = {low_re[30] ? high_re[1] : high_re[0], low_re[29:0]};
+  assign sum_im = {low_im[30] ? high_im[1] : high_im[0], low_im[29:0]};
 
   logic               m2_valid_q;
   logic               m2_second_q;
@@ -270,30 +326,9 @@ module cfp_cma #(
     m2_shift_im_q <= m1_shift_im_q;
   end
 
-  // stage M3: a first product drops its shifted bits
-  logic signed [40:0] first_re_q;
-  logic signed [40:0] first_im_q;
-
-  logic first_clk;
-
-  cfp_clock_gate u_first_gate (
-    .clk         (clk_core),
-    .enable      (~rst_n | (m2_valid_q & ~m2_second_q)),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    first_re_q <= sum_re_q >>> m2_shift_re_q;
-    first_im_q <= sum_im_q >>> m2_shift_im_q;
-  end
-
-  // addend, taken at t+2 and held for the final add at t+4
+  // addend, taken at t+2
   logic signed [19:0] c_re_q;
   logic signed [19:0] c_im_q;
-  logic signed [19:0] c_re_late_q;
-  logic signed [19:0] c_im_late_q;
-  logic               c_negate_late_q;
 
   logic addend_clk;
 
@@ -309,10 +344,39 @@ module cfp_cma #(
     c_im_q <= c_im;
   end
 
-  always_ff @(posedge clk_core) begin
-    c_re_late_q     <= c_re_q;
-    c_im_late_q     <= c_im_q;
-    c_negate_late_q <= op_c_negate_q[3];
+  // stage M3: a first product drops its shifted bits and takes the addend, which leaves the final
+  // stage a single add
+  logic [41:0]        shifted_re;
+  logic [41:0]        shifted_im;
+  logic [41:0]        first_re;
+  logic [41:0]        first_im;
+  logic signed [41:0] first_re_q;
+  logic signed [41:0] first_im_q;
+
+  assign shifted_re = 42'(sum_re_q >>> m2_shift_re_q);
+  assign shifted_im = 42'(sum_im_q >>> m2_shift_im_q);
+
+  cfp_add #(.WIDTH(42)) u_first_re (
+    .a        (shifted_re),
+    .b        (op_c_negate_q[3] ? ~42'(c_re_q) : 42'(c_re_q)),
+    .carry_in (op_c_negate_q[3]),
+    .sum      (first_re)
+  );
+
+  cfp_add #(.WIDTH(42)) u_first_im (.a(shifted_im), .b(42'(c_im_q)), .carry_in(1'b0), .sum(first_im));
+
+  logic first_clk;
+
+  cfp_clock_gate u_first_gate (
+    .clk         (clk_core),
+    .enable      (~rst_n | (m2_valid_q & ~m2_second_q)),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_re_q <= first_re;
+    first_im_q <= first_im;
   end
 
   // The second product's shift is 12, 15 or 16 in every fused operation of the list, so the final stage
@@ -328,8 +392,6 @@ module cfp_cma #(
   // final add of both products and the addend, then saturation or wrap
   logic signed [41:0] second_re;
   logic signed [41:0] second_im;
-  logic signed [41:0] addend_re;
-  logic signed [41:0] addend_im;
   logic signed [41:0] total_re;
   logic signed [41:0] total_im;
   logic [19:0]        result_re;
@@ -337,10 +399,9 @@ module cfp_cma #(
 
   assign second_re = op_fused_q[4] ? 42'(second_rounded(sum_re_q, m2_shift_re_q)) : 42'sd0;
   assign second_im = op_fused_q[4] ? 42'(second_rounded(sum_im_q, m2_shift_im_q)) : 42'sd0;
-  assign addend_re = c_negate_late_q ? -42'(c_re_late_q) : 42'(c_re_late_q);
-  assign addend_im = 42'(c_im_late_q);
-  assign total_re  = 42'(first_re_q) + second_re + addend_re;
-  assign total_im  = 42'(first_im_q) + second_im + addend_im;
+
+  cfp_add #(.WIDTH(42)) u_total_re (.a(first_re_q), .b(second_re), .carry_in(1'b0), .sum(total_re));
+  cfp_add #(.WIDTH(42)) u_total_im (.a(first_im_q), .b(second_im), .carry_in(1'b0), .sum(total_im));
 
   function automatic logic [19:0] saturate(input logic signed [41:0] value);
     if (value > 42'sd524287) begin
@@ -368,6 +429,10 @@ module cfp_cma #(
     re_q <= result_re;
     im_q <= result_im;
   end
+
+  // the result of the next cycle, for decoding ahead
+  assign ahead_valid = op_valid_q[4];
+  assign ahead_tag   = op_tag_q[4];
 
   assign out_valid = op_valid_q[5];
   assign out_tag   = op_tag_q[5];

@@ -16,6 +16,8 @@ module cfp_cordic #(
   input  logic                 in_half,
   input  logic                 in_negate,
   input  logic [TAG_WIDTH-1:0] in_tag,
+  output logic                 ahead_valid,
+  output logic [TAG_WIDTH-1:0] ahead_tag,
   output logic                 out_valid,
   output logic [2:0]           out_func,
   output logic [TAG_WIDTH-1:0] out_tag,
@@ -42,7 +44,6 @@ module cfp_cordic #(
   localparam logic signed [19:0] PRE_REAL    = 20'sd316538;
   localparam logic signed [19:0] PRE_CPLX    = 20'sd192219;
   localparam logic signed [33:0] NEG_LNKC_24 = -34'sd8368641;
-  localparam logic signed [17:0] LN2_16      = 18'sd45426;
   localparam logic        [37:0] INV2PI_Q    = 38'd10680707;
   localparam logic signed [19:0] LOG_ZERO    = -20'sd524288;
   localparam logic        [17:0] FIN_MAX     = 18'h3ffff;
@@ -69,11 +70,10 @@ module cfp_cordic #(
   endfunction
 
   // top * 94548 / 2^13 with every row rounded down, a lower bound for the range reduction
-  function automatic logic signed [17:0] estimate_rows(input logic signed [12:0] top);
+  function automatic logic [6:0][17:0] estimate_rows(input logic signed [12:0] top);
     logic signed [17:0] wide;
     wide = 18'(top);
-    estimate_rows = (wide >>> 11) + (wide >>> 9) + (wide >>> 7) + (wide >>> 5)
-                  + ~(wide >>> 1) + ~(wide <<< 2) + (wide <<< 4);
+    estimate_rows = {wide >>> 11, wide >>> 9, wide >>> 7, wide >>> 5, ~(wide >>> 1), ~(wide <<< 2), wide <<< 4};
   endfunction
 
   function automatic logic signed [19:0] saturate_20(input logic signed [27:0] value);
@@ -160,6 +160,8 @@ module cfp_cordic #(
   logic [3:0]           capture_out_exp_q;
   logic                 capture_half_q;
   logic                 capture_negate_q;
+  logic                 capture_expr_q;
+  logic                 capture_fin_q;
   logic [TAG_WIDTH-1:0] capture_tag_q;
 
   always_ff @(posedge gclk_front) begin
@@ -179,12 +181,14 @@ module cfp_cordic #(
     capture_p_q       <= in_p;
     capture_exp_q     <= in_exp;
     capture_out_exp_q <= in_out_exp;
-    capture_half_q    <= in_half;
-    capture_negate_q  <= in_negate;
+    capture_half_q    <= in_func == FUNC_EXP && in_half;
+    capture_negate_q  <= in_func == FUNC_EXP && in_negate && !in_half;
+    capture_expr_q    <= in_func == FUNC_EXPR;
+    capture_fin_q     <= in_func == FUNC_FIN;
     capture_tag_q     <= in_tag;
   end
 
-  // F1: function decode
+  // F1: function decode; the operand selects of the EXP inputs come decoded from the capture
   logic f1_log;
   logic f1_logr;
   logic f1_exp;
@@ -197,11 +201,11 @@ module cfp_cordic #(
   assign f1_log  = capture_func_q == FUNC_LOG;
   assign f1_logr = capture_func_q == FUNC_LOGR;
   assign f1_exp  = capture_func_q == FUNC_EXP;
-  assign f1_expr = capture_func_q == FUNC_EXPR;
-  assign f1_fin  = capture_func_q == FUNC_FIN;
+  assign f1_expr = capture_expr_q;
+  assign f1_fin  = capture_fin_q;
   assign f1_klog = capture_func_q == FUNC_KLOG;
-  assign half    = f1_exp & capture_half_q;
-  assign negate  = f1_exp & capture_negate_q & ~capture_half_q;
+  assign half    = capture_half_q;
+  assign negate  = capture_negate_q;
 
   // F1: magnitude and leading one for LOG and LOGR
   logic signed [19:0] log_x;
@@ -228,8 +232,31 @@ module cfp_cordic #(
   logic        [21:0] klog_sum;
   logic signed [21:0] klog_difference;
 
-  assign klog_sum        = 22'(capture_a_re_q[19:0]) + 22'(capture_b_re_q) + 22'd2;
-  assign klog_difference = $signed(22'(capture_a_re_q[19:0]) - 22'(capture_b_re_q) + 22'd2);
+  logic [21:0] klog_sum_row;
+  logic [21:0] klog_sum_carry;
+  logic [21:0] klog_difference_row;
+  logic [21:0] klog_difference_carry;
+
+  cfp_csa_tree #(.WIDTH(22), .ROWS(3)) u_klog_sum_tree (
+    .rows  ({22'(capture_a_re_q[19:0]), 22'(capture_b_re_q), 22'd2}),
+    .sum   (klog_sum_row),
+    .carry (klog_sum_carry)
+  );
+
+  cfp_add #(.WIDTH(22)) u_klog_sum (.a(klog_sum_row), .b(klog_sum_carry), .carry_in(1'b0), .sum(klog_sum));
+
+  cfp_csa_tree #(.WIDTH(22), .ROWS(3)) u_klog_difference_tree (
+    .rows  ({22'(capture_a_re_q[19:0]), ~22'(capture_b_re_q), 22'd2}),
+    .sum   (klog_difference_row),
+    .carry (klog_difference_carry)
+  );
+
+  cfp_add #(.WIDTH(22)) u_klog_difference (
+    .a        (klog_difference_row),
+    .b        (klog_difference_carry),
+    .carry_in (1'b1),
+    .sum      (klog_difference)
+  );
 
   // F1: real input of EXP, EXPR and FIN
   logic signed [19:0] exp_a;
@@ -249,7 +276,17 @@ module cfp_cordic #(
   assign term_a       = half ? 22'(exp_a >>> 1) : negate ? ~22'(exp_a) : 22'(exp_a);
   assign term_b       = f1_expr ? ~(22'(exp_b) <<< 1) : f1_fin ? 22'(exp_b) : 22'sd0;
   assign term_carry   = half ? exp_a[0] : (negate | f1_expr);
-  assign reduce_input = term_a + term_b + 22'(exp_p) + 22'(term_carry);
+
+  logic [21:0] reduce_row;
+  logic [21:0] reduce_carry;
+
+  cfp_csa_tree #(.WIDTH(22), .ROWS(3)) u_reduce_tree (
+    .rows  ({term_a, term_b, 22'(exp_p)}),
+    .sum   (reduce_row),
+    .carry (reduce_carry)
+  );
+
+  cfp_add #(.WIDTH(22)) u_reduce_input (.a(reduce_row), .b(reduce_carry), .carry_in(term_carry), .sum(reduce_input));
 
   // F1: estimate of n from the operands above bit 9. Each operand term is low by at most one
   // unit of 2^9 and each row by at most one unit of 2^13, so the estimate is n or n - 1 and
@@ -258,11 +295,38 @@ module cfp_cordic #(
   logic signed [12:0] top_b;
   logic signed [12:0] top_p;
   logic signed [17:0] estimate_sum;
+  logic signed [17:0] estimate_next_sum;
 
   assign top_a        = half ? 13'(exp_a >>> 10) : negate ? ~13'(exp_a >>> 9) : 13'(exp_a >>> 9);
   assign top_b        = f1_expr ? ~13'(exp_b >>> 8) : f1_fin ? 13'(exp_b >>> 9) : 13'sd0;
   assign top_p        = 13'(exp_p >>> 9);
-  assign estimate_sum = estimate_rows(top_a) + estimate_rows(top_b) + estimate_rows(top_p) + 18'sd32;
+
+  // the estimate plus one is formed beside it, for the second remainder in F2
+  logic [17:0] estimate_row;
+  logic [17:0] estimate_carry;
+  logic [17:0] estimate_next_row;
+  logic [17:0] estimate_next_carry;
+
+  cfp_csa_tree #(.WIDTH(18), .ROWS(22)) u_estimate_tree (
+    .rows  ({estimate_rows(top_a), estimate_rows(top_b), estimate_rows(top_p), 18'd32}),
+    .sum   (estimate_row),
+    .carry (estimate_carry)
+  );
+
+  cfp_add #(.WIDTH(18)) u_estimate (.a(estimate_row), .b(estimate_carry), .carry_in(1'b0), .sum(estimate_sum));
+
+  cfp_csa_tree #(.WIDTH(18), .ROWS(3)) u_estimate_next_tree (
+    .rows  ({estimate_row, estimate_carry, 18'd64}),
+    .sum   (estimate_next_row),
+    .carry (estimate_next_carry)
+  );
+
+  cfp_add #(.WIDTH(18)) u_estimate_next (
+    .a        (estimate_next_row),
+    .b        (estimate_next_carry),
+    .carry_in (1'b0),
+    .sum      (estimate_next_sum)
+  );
 
   // F1: imaginary input to turns
   logic signed [20:0] turns_term;
@@ -272,10 +336,12 @@ module cfp_cordic #(
   assign turns_term  = half ? 21'(exp_im >>> 1) : negate ? ~21'(exp_im) : 21'(exp_im);
   assign turns_carry = half ? exp_im[0] : negate;
 
+  // the turns carry and the rounding half are added here, so F2 adds only the FIN phase
   cfp_const_mul_inv2pi_q #(
     .WIDTH (21)
   ) u_turns (
     .value   (turns_term),
+    .addends (turns_carry ? 45'(INV2PI_Q) + 45'd524288 : 45'd524288),
     .product (turns_product)
   );
 
@@ -293,8 +359,8 @@ module cfp_cordic #(
   logic [4:0]           f1_length_q;
   logic                 f1_negative_q;
   logic signed [11:0]   f1_estimate_q;
-  logic [37:0]          f1_turns_q;
-  logic                 f1_turns_carry_q;
+  logic signed [12:0]   f1_estimate_next_q;
+  logic [17:0]          f1_turns_q;
 
   always_ff @(posedge gclk_front) begin
     if (!rst_n) begin
@@ -324,10 +390,10 @@ module cfp_cordic #(
       f1_y_q <= 21'(capture_b_im_q[17:0]);
     end
 
-    f1_exp_q         <= (f1_exp | f1_expr | f1_fin) ? 10'(shift_offset) : capture_exp_q;
-    f1_estimate_q    <= 12'(estimate_sum >>> 6);
-    f1_turns_q       <= turns_product[37:0];
-    f1_turns_carry_q <= turns_carry;
+    f1_exp_q           <= (f1_exp | f1_expr | f1_fin) ? 10'(shift_offset) : capture_exp_q;
+    f1_estimate_q      <= 12'(estimate_sum >>> 6);
+    f1_estimate_next_q <= 13'(estimate_next_sum >>> 6);
+    f1_turns_q         <= turns_product[37:20];
   end
 
   // F2: function decode
@@ -365,51 +431,76 @@ module cfp_cordic #(
   assign log_round  = f1_length_q > 5'd17;
   assign logr_round = f1_length_q > 5'd18 ? 3'd5 : 3'd4;
 
-  assign log_start_x     = 20'((21'(norm_x) + 21'({log_round, 1'b0})) >> 2);
-  assign log_start_y     = (norm_y + $signed({19'd0, log_round})) >>> 1;
-  assign logr_sum        = 21'(norm_x) + 21'(logr_round) + 21'd524288;
-  assign logr_difference = $signed(21'(norm_x) + 21'(logr_round) - 21'd524288);
+  logic [20:0] log_rounded_x;
+  logic [19:0] log_rounded_y;
+  logic [20:0] logr_rounded;
+
+  cfp_add #(.WIDTH(21)) u_log_x (.a(21'(norm_x)), .b(21'({log_round, 1'b0})), .carry_in(1'b0), .sum(log_rounded_x));
+  cfp_add #(.WIDTH(20)) u_log_y (.a(norm_y), .b(20'd0), .carry_in(log_round), .sum(log_rounded_y));
+  cfp_add #(.WIDTH(21)) u_logr (.a(21'(norm_x)), .b(21'(logr_round)), .carry_in(1'b0), .sum(logr_rounded));
+
+  assign log_start_x     = 20'(log_rounded_x >> 2);
+  assign log_start_y     = $signed(log_rounded_y) >>> 1;
+  assign logr_sum        = logr_rounded + 21'd524288;
+  assign logr_difference = $signed(logr_rounded - 21'd524288);
   assign log_scale       = 11'($signed(f1_exp_q)) + 11'(f1_length_q) - (f2_logr ? 11'sd12 : 11'sd11);
 
   // F2: range reduction, the result shift from the exact product and r' from the estimate
   logic signed [21:0] reduce_value;
-  logic signed [38:0] reduce_product;
-  logic signed [39:0] shift_sum;
+  logic signed [38:0] shift_sum;
   logic signed [10:0] result_shift;
   logic               estimate_low;
+  logic        [27:0] minus_reduce;
   logic signed [27:0] estimate_ln2;
+  logic signed [28:0] estimate_next_ln2;
   logic signed [17:0] remainder_low;
   logic signed [17:0] remainder_high;
 
   assign reduce_value = f1_x_q[21:0];
 
+  // the rounding half and the exponent offset go in as one row, below and above bit 28
   cfp_const_mul_invln2_16 #(
     .WIDTH (22)
   ) u_reduce (
     .value   (reduce_value),
-    .product (reduce_product)
+    .addends ((39'($signed(f1_exp_q[4:0])) << 28) | 39'd134217728),
+    .product (shift_sum)
   );
+
+  // each remainder is value * 2^4 - estimate * LN2_16, formed as the complement of
+  // estimate * LN2_16 + ~(value * 2^4); the low one takes the estimate plus one
+  assign minus_reduce = ~(28'(reduce_value) <<< 4);
 
   cfp_const_mul_ln2_16 #(
     .WIDTH (12)
   ) u_remainder (
     .value   (f1_estimate_q),
+    .addends (minus_reduce),
     .product (estimate_ln2)
   );
 
-  assign shift_sum      = 40'(reduce_product) + 40'sd134217728 + (40'($signed(f1_exp_q[4:0])) <<< 28);
+  cfp_const_mul_ln2_16 #(
+    .WIDTH (13)
+  ) u_remainder_next (
+    .value   (f1_estimate_next_q),
+    .addends (29'($signed(minus_reduce))),
+    .product (estimate_next_ln2)
+  );
+
   assign result_shift   = shift_sum[38:28];
   assign estimate_low   = shift_sum[28] ^ f1_exp_q[0] ^ f1_estimate_q[0];
-  assign remainder_high = 18'((28'(reduce_value) <<< 4) - estimate_ln2);
-  assign remainder_low  = remainder_high - LN2_16;
+  assign remainder_high = ~estimate_ln2[17:0];
+  assign remainder_low  = ~estimate_next_ln2[17:0];
 
   // F2: angle in turns
-  logic [37:0] turns_sum;
   logic [17:0] theta;
 
-  assign turns_sum = f1_turns_q + (f1_turns_carry_q ? INV2PI_Q : 38'd0) + 38'd524288
-                   + (f2_fin ? {f1_y_q[17:0], 20'd0} : 38'd0);
-  assign theta     = turns_sum[37:20];
+  cfp_add #(.WIDTH(18)) u_theta (
+    .a        (f1_turns_q),
+    .b        (f2_fin ? f1_y_q[17:0] : 18'd0),
+    .carry_in (1'b0),
+    .sum      (theta)
+  );
 
   // F2: re-entry after pass 1
   side_t              last_side;
@@ -424,10 +515,24 @@ module cfp_cordic #(
   assign last_x          = chain_x[STAGES];
   assign last_y          = chain_y[STAGES];
   assign reentry         = chain_valid[STAGES] & (last_side.op[2:1] == 2'b11);
-  assign pass_sum        = 21'(last_x) + 21'sd262146;
-  assign pass_difference = 21'(last_x) - 21'sd262142;
-  assign pass_magnitude  = 21'(last_x) + 21'(last_y);
-  assign fold            = last_side.angle[17] ^ last_side.angle[16];
+  assign fold = last_side.angle[17] ^ last_side.angle[16];
+
+  cfp_add #(.WIDTH(21)) u_pass_sum (.a(21'(last_x)), .b(21'sd262146), .carry_in(1'b0), .sum(pass_sum));
+  cfp_add #(.WIDTH(21)) u_pass_difference (
+    .a (21'(last_x)), .b (-21'sd262142), .carry_in (1'b0), .sum (pass_difference)
+  );
+
+  // the folded magnitude -(x + y) is ~x + ~y + 2
+  logic [20:0] magnitude_row;
+  logic [20:0] magnitude_carry;
+
+  cfp_csa_tree #(.WIDTH(21), .ROWS(3)) u_magnitude_tree (
+    .rows  ({21'(last_x) ^ {21{fold}}, 21'(last_y) ^ {21{fold}}, {19'd0, fold, 1'b0}}),
+    .sum   (magnitude_row),
+    .carry (magnitude_carry)
+  );
+
+  cfp_add #(.WIDTH(21)) u_magnitude (.a(magnitude_row), .b(magnitude_carry), .carry_in(1'b0), .sum(pass_magnitude));
 
   // F2: entry register
   logic               entry_hyperbolic;
@@ -458,7 +563,7 @@ module cfp_cordic #(
         entry_side.op    = FUNC_EXP;
         entry_hyperbolic = 1'b0;
         entry_vectoring  = 1'b0;
-        entry_x          = fold ? 20'(-pass_magnitude) : 20'(pass_magnitude);
+        entry_x          = 20'(pass_magnitude);
         entry_z          = {last_side.angle[17] ^ fold, last_side.angle[16:0]};
       end
     end else if (f2_log) begin
@@ -552,31 +657,73 @@ module cfp_cordic #(
   end
 
   // logarithm sum beside stage 20: the last two hyperbolic angles round to zero, so the
-  // angle leaving stage 19 is final and the sum is formed a cycle ahead of B1
-  side_t              sum_side;
-  logic signed [34:0] scale_ln2;
+  // angle leaving stage 19 is final and the sum is formed a cycle ahead of B1. The scale term
+  // is formed over the two cycles before, from the side of stage 17, which carries the same op.
+  side_t              term_side;
   logic signed [33:0] log_constant;
+  logic        [34:0] scale_sum;
+  logic        [34:0] scale_carry;
+  logic        [34:0] scale_sum_q;
+  logic        [34:0] scale_carry_q;
+  logic        [34:0] scale_term;
+  logic        [34:0] scale_term_q;
+  logic signed [33:0] log_sum;
   logic signed [33:0] log_sum_q;
 
-  assign sum_side = chain_side[STAGES - 1];
-
-  cfp_const_mul_ln2_24 #(
-    .WIDTH (11)
-  ) u_scale (
-    .value   (sum_side.scale),
-    .product (scale_ln2)
-  );
+  assign term_side = chain_side[STAGES - 3];
 
   always_comb begin
-    case (sum_side.op)
+    case (term_side.op)
       FUNC_LOG:  log_constant = NEG_LNKC_24 + 34'sd2048;
       FUNC_LOGR: log_constant = 34'sd2048;
       default:   log_constant = 34'sd0;
     endcase
   end
 
+  cfp_const_mul_ln2_24 #(
+    .WIDTH (11)
+  ) u_scale (
+    .value   (term_side.scale),
+    .addends (35'(log_constant)),
+    .sum     (scale_sum),
+    .carry   (scale_carry)
+  );
+
+  cfp_add #(.WIDTH(35)) u_scale_add (.a(scale_sum_q), .b(scale_carry_q), .carry_in(1'b0), .sum(scale_term));
+
   always_ff @(posedge gclk_stage[GROUPS-1]) begin
-    log_sum_q <= (34'($signed(chain_z[STAGES - 1])) <<< 9) + 34'(scale_ln2) + log_constant;
+    scale_sum_q   <= scale_sum;
+    scale_carry_q <= scale_carry;
+    scale_term_q  <= scale_term;
+  end
+
+  cfp_add #(.WIDTH(34)) u_log_sum (
+    .a        (34'($signed(chain_z[STAGES - 1])) << 9),
+    .b        (scale_term_q[33:0]),
+    .carry_in (1'b0),
+    .sum      (log_sum)
+  );
+
+  // KLOG turns, kept as a sum and a carry row into B1; a KLOG sum is a multiple of 8, as both
+  // LN2_24 and z << 9 are
+  logic [52:0] klog_turns_sum;
+  logic [52:0] klog_turns_carry;
+  logic [52:0] klog_turns_sum_q;
+  logic [52:0] klog_turns_carry_q;
+
+  cfp_const_mul_inv2pi_t #(
+    .WIDTH (31)
+  ) u_klog_turns (
+    .value   (log_sum[33:3]),
+    .addends (53'd67108864),
+    .sum     (klog_turns_sum),
+    .carry   (klog_turns_carry)
+  );
+
+  always_ff @(posedge gclk_stage[GROUPS-1]) begin
+    log_sum_q          <= log_sum;
+    klog_turns_sum_q   <= klog_turns_sum;
+    klog_turns_carry_q <= klog_turns_carry;
   end
 
   // B1
@@ -586,30 +733,28 @@ module cfp_cordic #(
   logic signed [52:0] klog_product;
   logic signed [27:0] log_value;
   logic signed [34:0] angle_product;
-  logic signed [19:0] angle_w;
+  logic signed [19:0] angle_w_q;
 
   assign back_side = chain_side[STAGES];
   assign back_x    = chain_x[STAGES];
   assign back_y    = chain_y[STAGES];
 
-  // a KLOG sum is a multiple of 8, as both LN2_24 and z << 9 are
-  cfp_const_mul_inv2pi_t #(
-    .WIDTH (31)
-  ) u_klog_turns (
-    .value   (log_sum_q[33:3]),
-    .product (klog_product)
-  );
+  cfp_add #(.WIDTH(53)) u_klog_add (.a(klog_turns_sum_q), .b(klog_turns_carry_q), .carry_in(1'b0), .sum(klog_product));
 
+  // the angle in W is formed a cycle ahead, beside stage 20, from the side it carries unchanged
   cfp_const_mul_twopi_q #(
     .WIDTH (18)
   ) u_angle (
-    .value   (back_side.angle),
+    .value   (chain_side[STAGES - 1].angle),
+    .addends (35'd524288),
     .product (angle_product)
   );
 
-  assign log_value = back_side.op == FUNC_KLOG ? 28'((klog_product + 53'sd67108864) >>> 27)
-                                               : 28'(log_sum_q >>> 12);
-  assign angle_w   = 20'((angle_product + 35'sd524288) >>> 20);
+  always_ff @(posedge gclk_stage[GROUPS-1]) begin
+    angle_w_q <= 20'(angle_product >>> 20);
+  end
+
+  assign log_value = back_side.op == FUNC_KLOG ? 28'(klog_product >>> 27) : 28'(log_sum_q >>> 12);
 
   // B1: exponential results scaled by 2^shift, the right shift keeping its rounding bit
   logic signed [20:0] scale_input [2];
@@ -620,8 +765,11 @@ module cfp_cordic #(
   logic signed [20:0] scaled      [2];
   logic               overflow    [2];
 
-  assign scale_input[0] = (back_side.op == FUNC_EXPR || back_side.op == FUNC_FIN)
-                        ? 21'(back_x) + 21'(back_y) : 21'(back_x);
+  logic [20:0] back_sum;
+
+  cfp_add #(.WIDTH(21)) u_back_sum (.a(21'(back_x)), .b(21'(back_y)), .carry_in(1'b0), .sum(back_sum));
+
+  assign scale_input[0] = (back_side.op == FUNC_EXPR || back_side.op == FUNC_FIN) ? back_sum : 21'(back_x);
   assign scale_input[1] = 21'(back_y);
   assign back_shift     = back_side.scale;
   assign shift_left     = ~back_shift[10];
@@ -677,7 +825,7 @@ module cfp_cordic #(
     case (back_side.op)
       FUNC_LOG, FUNC_LOGR, FUNC_KLOG: begin
         b1_first_q  <= log_value;
-        b1_second_q <= 21'(angle_w);
+        b1_second_q <= 21'(angle_w_q);
       end
       FUNC_FIN: begin
         b1_first_q  <= 28'(scaled[0]);
@@ -745,6 +893,10 @@ module cfp_cordic #(
     out_tag_q  <= b1_tag_q;
     result_q   <= result;
   end
+
+  // the result of the next cycle, for decoding ahead; out_valid follows b1_valid_q through the gate
+  assign ahead_valid = b1_valid_q;
+  assign ahead_tag   = b1_tag_q;
 
   // KLOG returns its phase slope in the low 24 bits, over out_re
   assign out_valid = out_valid_q;

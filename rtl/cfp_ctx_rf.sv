@@ -1,6 +1,7 @@
 module cfp_ctx_rf #(
   parameter int NODE_CONTEXTS = 12,
-  parameter int WORDS         = 12
+  parameter int WORDS         = 12,
+  parameter int READ_COPIES   = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -11,13 +12,13 @@ module cfp_ctx_rf #(
   input  logic [3:0]  write_word,
   input  logic [39:0] write_data,
 
-  input  logic [3:0]  read_0_context,
-  input  logic [3:0]  read_0_word,
-  output logic [39:0] read_0_data,
+  input  logic [READ_COPIES-1:0][3:0] read_0_context,
+  input  logic [READ_COPIES-1:0][3:0] read_0_word,
+  output logic [39:0]                 read_0_data,
 
-  input  logic [3:0]  read_1_context,
-  input  logic [3:0]  read_1_word,
-  output logic [39:0] read_1_data
+  input  logic [READ_COPIES-1:0][3:0] read_1_context,
+  input  logic [READ_COPIES-1:0][3:0] read_1_word,
+  output logic [39:0]                 read_1_data
 );
 
   logic [39:0] word [NODE_CONTEXTS][WORDS];
@@ -46,16 +47,18 @@ module cfp_ctx_rf #(
     end
   end
 
-  // two read ports, addresses registered by the sequencer
+  // two read ports, addresses registered by the sequencer, one copy for each group of contexts
   always_comb begin
     read_0_data = '0;
     read_1_data = '0;
     for (int c = 0; c < NODE_CONTEXTS; c++) begin
       for (int w = 0; w < WORDS; w++) begin
-        if (read_0_context == 4'(c) && read_0_word == 4'(w)) begin
+        if (read_0_context[c * READ_COPIES / NODE_CONTEXTS] == 4'(c)
+            && read_0_word[c * READ_COPIES / NODE_CONTEXTS] == 4'(w)) begin
           read_0_data = word[c][w];
         end
-        if (read_1_context == 4'(c) && read_1_word == 4'(w)) begin
+        if (read_1_context[c * READ_COPIES / NODE_CONTEXTS] == 4'(c)
+            && read_1_word[c * READ_COPIES / NODE_CONTEXTS] == 4'(w)) begin
           read_1_data = word[c][w];
         end
       end

@@ -118,11 +118,15 @@ module cfp_node_gen #(
     end
   end
 
+  logic [24:0] u_uf_next;
+
+  cfp_add #(.WIDTH(25)) u_u_step (.a(u_uf_q), .b(step), .carry_in(1'b0), .sum(u_uf_next));
+
   always_ff @(posedge clk_core) begin
     if (init_q) begin
       u_uf_q <= first_uf;
     end else if (u_prep) begin
-      u_uf_q <= u_uf_q + step;
+      u_uf_q <= u_uf_next;
     end
   end
 
@@ -131,9 +135,8 @@ module cfp_node_gen #(
   logic [24:0] u1_uf_q;
   logic [2:0]  u1_s_q;
   logic        u2_valid_q;
-  logic [25:0] u2_high_q;
-  logic [24:0] u2_middle_q;
-  logic [24:0] u2_low_q;
+  logic [37:0] u2_sum_q;
+  logic [37:0] u2_carry_q;
   logic [24:0] u2_uf_q;
   logic [2:0]  u2_s_q;
 
@@ -147,22 +150,41 @@ module cfp_node_gen #(
     end
   end
 
+  // u^2 + 1/4, rounded, kept as a sum and a carry row until the queue write
+  logic [37:0] square_sum;
+  logic [37:0] square_carry;
+
+  cfp_mul #(
+    .A_WIDTH  (19),
+    .B_WIDTH  (19),
+    .A_SIGNED (1'b0),
+    .B_SIGNED (1'b0),
+    .WIDTH    (38)
+  ) u_square (
+    .a      (u1_u_q),
+    .b      (u1_u_q),
+    .negate (1'b0),
+    .addend (38'd2048 + (38'd1024 << 12)),
+    .sum    (square_sum),
+    .carry  (square_carry)
+  );
+
   always_ff @(posedge clk_core) begin
-    u1_u_q    <= node_u(u_uf_q);
-    u1_uf_q   <= u_uf_q;
-    u1_s_q    <= node_s(node_u(u_uf_q));
-    u2_high_q   <= u1_u_q * u1_u_q[18:12];
-    u2_middle_q <= u1_u_q * u1_u_q[11:6];
-    u2_low_q    <= u1_u_q * u1_u_q[5:0];
-    u2_uf_q   <= u1_uf_q;
-    u2_s_q    <= u1_s_q;
+    u1_u_q     <= node_u(u_uf_q);
+    u1_uf_q    <= u_uf_q;
+    u1_s_q     <= node_s(node_u(u_uf_q));
+    u2_sum_q   <= square_sum;
+    u2_carry_q <= square_carry;
+    u2_uf_q    <= u1_uf_q;
+    u2_s_q     <= u1_s_q;
   end
 
   logic [37:0] square;
   logic [23:0] uq_new;
 
-  assign square = {u2_high_q, 12'd0} + {7'd0, u2_middle_q, 6'd0} + {13'd0, u2_low_q} + 38'd2048;
-  assign uq_new = square[35:12] + 24'd1024;
+  cfp_add #(.WIDTH(38)) u_square_add (.a(u2_sum_q), .b(u2_carry_q), .carry_in(1'b0), .sum(square));
+
+  assign uq_new = square[35:12];
 
   // lane U queue: UQ, UF, S
   logic [51:0] u_entry [U_DEPTH];
@@ -207,8 +229,22 @@ module cfp_node_gen #(
 
   assign u_head = u_entry[u_read_q];
 
-  // valid for an issue in the next cycle, after this cycle's write and pop
-  assign uq_valid = (u_stored_q + {2'd0, u2_valid_q} - {2'd0, u_pop}) != 3'd0;
+  // Valid for an issue in the next cycle, after this cycle's write and pop. The count before the
+  // pop is registered a cycle ahead, as two flags, because the sequencer's issue logic follows.
+  logic [2:0] u_stored_next;
+  logic [2:0] u_level_next;
+  logic       u_any_q;
+  logic       u_one_q;
+
+  assign u_stored_next = (!rst_n || slice_start) ? 3'd0 : u_stored_q + {2'd0, u2_valid_q} - {2'd0, u_pop};
+  assign u_level_next  = u_stored_next + {2'd0, rst_n & u1_valid_q};
+
+  always_ff @(posedge clk_core) begin
+    u_any_q <= u_level_next != 3'd0;
+    u_one_q <= u_level_next == 3'd1;
+  end
+
+  assign uq_valid = u_any_q ? ~(u_one_q & u_pop) : u_pop;
   assign uq_value = u_head[51:28];
 
   // lane X: SUH = (rhu(sigma us, 16), rhu(sigma, 5 + S)), XS = (rhu(A, S), -rhu(SR us, 12))
@@ -267,11 +303,15 @@ module cfp_node_gen #(
     end
   end
 
+  logic [24:0] x_uf_next;
+
+  cfp_add #(.WIDTH(25)) u_x_step (.a(x_uf_q), .b(step), .carry_in(1'b0), .sum(x_uf_next));
+
   always_ff @(posedge clk_core) begin
     if (init_q) begin
       x_uf_q <= first_uf;
     end else if (x_prep) begin
-      x_uf_q <= x_uf_q + step;
+      x_uf_q <= x_uf_next;
     end
     if (x_prep) begin
       x_s_q  <= node_s(node_u(x_uf_q));
@@ -282,10 +322,11 @@ module cfp_node_gen #(
   logic               m1_valid_q;
   logic               m1_xs_q;
   logic [2:0]         m1_s_q;
-  logic signed [26:0] m1_high_q;
-  logic signed [27:0] m1_low_q;
+  logic [32:0]        m1_sum_q;
+  logic [32:0]        m1_carry_q;
   logic signed [19:0] multiplicand;
-  logic signed [32:0] product;
+  logic [32:0]        product_sum;
+  logic [32:0]        product_carry;
 
   assign multiplicand = x_issue_xs ? $signed(constant_sr) : $signed(sigma_fixed);
 
@@ -297,14 +338,28 @@ module cfp_node_gen #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    m1_xs_q      <= x_issue_xs;
-    m1_s_q       <= x_s_q;
-    m1_high_q    <= multiplicand * $signed({1'b0, x_us_q[12:7]});
-    m1_low_q     <= multiplicand * $signed({1'b0, x_us_q[6:0]});
-  end
+  cfp_mul #(
+    .A_WIDTH  (20),
+    .B_WIDTH  (13),
+    .A_SIGNED (1'b1),
+    .B_SIGNED (1'b0),
+    .ADDEND   (1'b0),
+    .WIDTH    (33)
+  ) u_product (
+    .a      (multiplicand),
+    .b      (x_us_q),
+    .negate (1'b0),
+    .addend ('0),
+    .sum    (product_sum),
+    .carry  (product_carry)
+  );
 
-  assign product = (33'(m1_high_q) <<< 7) + 33'(m1_low_q);
+  always_ff @(posedge clk_core) begin
+    m1_xs_q    <= x_issue_xs;
+    m1_s_q     <= x_s_q;
+    m1_sum_q   <= product_sum;
+    m1_carry_q <= product_carry;
+  end
 
   function automatic logic [19:0] round_shift(input logic signed [32:0] value, input logic [4:0] shift);
     logic signed [32:0] half;
@@ -317,19 +372,35 @@ module cfp_node_gen #(
     return shifted[19:0];
   endfunction
 
-  // -rhu(p, 12) is (~p + 2048) >> 12, which saves the negation
+  // rhu(p, 16) for SUH, and -rhu(p, 12) for XS as (~p + 2048) >> 12, where ~p is ~sum + ~carry + 1
+  logic [32:0] suh_sum;
+  logic [32:0] suh_carry;
+  logic [32:0] suh_rounded;
+  logic [32:0] xs_sum;
+  logic [32:0] xs_carry;
+  logic [32:0] negated_round;
   logic [19:0] suh_re_q;
   logic [19:0] xs_im_new;
-  logic [32:0] negated_round;
   logic        x_write;
 
-  assign x_write       = m1_valid_q & m1_xs_q;
-  assign negated_round = (~product + 33'd2048) >>> 12;
-  assign xs_im_new     = negated_round[19:0];
+  cfp_csa_tree #(.WIDTH(33), .ROWS(3)) u_suh_tree (
+    .rows ({m1_sum_q, m1_carry_q, 33'd32768}), .sum (suh_sum), .carry (suh_carry)
+  );
+
+  cfp_add #(.WIDTH(33)) u_suh_add (.a(suh_sum), .b(suh_carry), .carry_in(1'b0), .sum(suh_rounded));
+
+  cfp_csa_tree #(.WIDTH(33), .ROWS(3)) u_xs_tree (
+    .rows ({~m1_sum_q, ~m1_carry_q, 33'd2049}), .sum (xs_sum), .carry (xs_carry)
+  );
+
+  cfp_add #(.WIDTH(33)) u_xs_add (.a(xs_sum), .b(xs_carry), .carry_in(1'b0), .sum(negated_round));
+
+  assign x_write   = m1_valid_q & m1_xs_q;
+  assign xs_im_new = negated_round[31:12];
 
   always_ff @(posedge clk_core) begin
     if (m1_valid_q && !m1_xs_q) begin
-      suh_re_q <= round_shift(product, 5'd16);
+      suh_re_q <= 20'($signed(suh_rounded[32:16]));
     end
   end
 
@@ -376,7 +447,19 @@ module cfp_node_gen #(
     assign x_entry[k] = entry_q;
   end
 
-  assign xs_valid = (x_stored_q + {1'b0, x_write} - {1'b0, x_pop_q}) != 2'd0;
+  // valid for an issue in the next cycle, registered a cycle ahead from the same counts
+  logic [1:0] x_stored_next;
+  logic       x_pop_next;
+  logic       xs_valid_q;
+
+  assign x_stored_next = (!rst_n || slice_start) ? 2'd0 : x_stored_q + {1'b0, x_write} - {1'b0, x_pop_q};
+  assign x_pop_next    = rst_n & ~slice_start & d2s_issue;
+
+  always_ff @(posedge clk_core) begin
+    xs_valid_q <= (x_stored_next + {1'b0, rst_n & x_issue_xs} - {1'b0, x_pop_next}) != 2'd0;
+  end
+
+  assign xs_valid = xs_valid_q;
   always_comb begin
     x_head = x_entry[0];
     for (int k = 1; k < X_DEPTH; k++) begin

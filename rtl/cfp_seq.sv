@@ -1,5 +1,6 @@
 module cfp_seq #(
-  parameter int NODE_CONTEXTS = 12
+  parameter int NODE_CONTEXTS = 12,
+  parameter int READ_COPIES   = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -8,11 +9,11 @@ module cfp_seq #(
   input  logic [4:0]  strike_count,
   input  logic [4:0]  node_count,
 
-  // results in their write cycle
-  input  logic        cma_result_valid,
-  input  logic [9:0]  cma_result_tag,
-  input  logic        cordic_result_valid,
-  input  logic [9:0]  cordic_result_tag,
+  // results in the cycle before their write cycle
+  input  logic        cma_ahead_valid,
+  input  logic [9:0]  cma_ahead_tag,
+  input  logic        cordic_ahead_valid,
+  input  logic [9:0]  cordic_ahead_tag,
 
   input  logic [2:0]  queue_space,
   input  logic        uq_valid,
@@ -30,10 +31,10 @@ module cfp_seq #(
   output logic [3:0]  cma_context,
   output logic [9:0]  cma_tag,
 
-  output logic [3:0]  read_0_context,
-  output logic [3:0]  read_0_word,
-  output logic [3:0]  read_1_context,
-  output logic [3:0]  read_1_word,
+  output logic [READ_COPIES-1:0][3:0] read_0_context,
+  output logic [READ_COPIES-1:0][3:0] read_0_word,
+  output logic [READ_COPIES-1:0][3:0] read_1_context,
+  output logic [READ_COPIES-1:0][3:0] read_1_word,
 
   output logic        lu_issue,
   output logic        d2s_issue,
@@ -173,28 +174,44 @@ module cfp_seq #(
   assign start_now = slice_start;
   assign sr_ready  = constant_ready_q[K_SR];
 
-  // results written this cycle count as written
-  logic [11:0] clear [C];
-  logic [13:0] constant_now;
-  logic [11:0] pending_now [C];
-  logic [13:0] constant_ok;
+  // results written this cycle count as written; their tags are decoded a cycle ahead
+  logic [13:0]  constant_now;
+  logic [C-1:0] cma_context_hit_q;
+  logic [11:0]  cma_word_hit_q;
+  logic [C-1:0] cordic_context_hit_q;
+  logic [11:0]  cordic_word_hit_q;
+  logic [11:0]  clear [C];
+  logic [11:0]  pending_now [C];
+  logic [13:0]  constant_ok;
+
+  always_ff @(posedge clk_core) begin
+    constant_now         <= '0;
+    cma_context_hit_q    <= '0;
+    cma_word_hit_q       <= '0;
+    cordic_context_hit_q <= '0;
+    cordic_word_hit_q    <= '0;
+    if (rst_n) begin
+      if (cma_ahead_valid && cma_ahead_tag[9:8] == TAG_CONSTANT) begin
+        constant_now[cma_ahead_tag[3:0]] <= 1'b1;
+      end
+      if (cordic_ahead_valid && cordic_ahead_tag[9:8] == TAG_CONSTANT) begin
+        constant_now[cordic_ahead_tag[3:0]] <= 1'b1;
+      end
+      for (int c = 0; c < C; c++) begin
+        cma_context_hit_q[c]    <= cma_ahead_valid && cma_ahead_tag[9:8] == TAG_WORD && cma_ahead_tag[7:4] == 4'(c);
+        cordic_context_hit_q[c] <= cordic_ahead_valid && cordic_ahead_tag[9:8] == TAG_WORD
+                                   && cordic_ahead_tag[7:4] == 4'(c);
+      end
+      for (int word = 0; word < 12; word++) begin
+        cma_word_hit_q[word]    <= cma_ahead_tag[3:0] == 4'(word);
+        cordic_word_hit_q[word] <= cordic_ahead_tag[3:0] == 4'(word);
+      end
+    end
+  end
 
   always_comb begin
-    constant_now = '0;
-    if (cma_result_valid && cma_result_tag[9:8] == TAG_CONSTANT) begin
-      constant_now[cma_result_tag[3:0]] = 1'b1;
-    end
-    if (cordic_result_valid && cordic_result_tag[9:8] == TAG_CONSTANT) begin
-      constant_now[cordic_result_tag[3:0]] = 1'b1;
-    end
     for (int c = 0; c < C; c++) begin
-      clear[c] = '0;
-      if (cma_result_valid && cma_result_tag[9:8] == TAG_WORD && cma_result_tag[7:4] == 4'(c)) begin
-        clear[c][cma_result_tag[3:0]] = 1'b1;
-      end
-      if (cordic_result_valid && cordic_result_tag[9:8] == TAG_WORD && cordic_result_tag[7:4] == 4'(c)) begin
-        clear[c][cordic_result_tag[3:0]] = 1'b1;
-      end
+      clear[c]       = ({12{cma_context_hit_q[c]}} & cma_word_hit_q) | ({12{cordic_context_hit_q[c]}} & cordic_word_hit_q);
       pending_now[c] = pending_q[c] & ~clear[c];
     end
   end
@@ -465,9 +482,34 @@ module cfp_seq #(
     cma_tag        <= cma_tag_next;
   end
 
-  assign lu_issue  = cordic_issue & (cordic_op == OP_LU);
-  assign d2s_issue = cma_issue & (cma_op == OP_D2S);
-  assign fin_issue = cordic_issue & (cordic_op == OP_FIN);
+  // the issue strobes of LU, D2S and FIN are registered from the picks, not decoded from the op
+  // registers, because they head the readiness paths of the next issue
+  logic lu_next;
+  logic d2s_next;
+  logic fin_next;
+
+  always_comb begin
+    lu_next  = 1'b0;
+    d2s_next = 1'b0;
+    fin_next = 1'b0;
+    for (int c = 0; c < C; c++) begin
+      lu_next  |= cordic_pick[1+c] & (pc_q[c] == OP_LU[3:0]);
+      d2s_next |= cma_pick[1+c] & (pc_q[c] == OP_D2S[3:0]);
+      fin_next |= cordic_pick[1+c] & (pc_q[c] == OP_FIN[3:0]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      lu_issue  <= 1'b0;
+      d2s_issue <= 1'b0;
+      fin_issue <= 1'b0;
+    end else begin
+      lu_issue  <= lu_next;
+      d2s_issue <= d2s_next & ~start_now;
+      fin_issue <= fin_next;
+    end
+  end
 
   // read port addresses for the issue cycle
   logic [7:0] read_0_next;
@@ -496,9 +538,12 @@ module cfp_seq #(
     end
   end
 
+  // the read addresses are registered once for each group of contexts, to keep their fanout low
   always_ff @(posedge clk_core) begin
-    {read_0_context, read_0_word} <= read_0_next;
-    {read_1_context, read_1_word} <= read_1_next;
+    for (int copy = 0; copy < READ_COPIES; copy++) begin
+      {read_0_context[copy], read_0_word[copy]} <= read_0_next;
+      {read_1_context[copy], read_1_word[copy]} <= read_1_next;
+    end
     plus_1_address_q      <= {cma_context_next, cma_entry.next_word};
     plus_2_address_q      <= {cma_context_next, cma_entry.after_word};
     plus_2_late_address_q <= plus_2_address_q;

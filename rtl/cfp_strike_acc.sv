@@ -40,7 +40,13 @@ module cfp_strike_acc (
   assign select   = acc_valid ? acc_strike : unload_strike_q;
   assign selected = sum[select];
   assign addend   = {{20{acc_value[19]}}, acc_value};
-  assign next_sum = acc_load ? addend : selected + addend;
+
+  cfp_add #(.WIDTH(40)) u_add (
+    .a        (acc_load ? 40'd0 : selected),
+    .b        (addend),
+    .carry_in (1'b0),
+    .sum      (next_sum)
+  );
 
   for (genvar s = 0; s < 16; s++) begin : gen_strike
     logic        gated_clk;

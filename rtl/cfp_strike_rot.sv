@@ -101,10 +101,44 @@ module cfp_strike_rot (
   logic [18:0] head_x0;
   logic [17:0] head_theta;
 
-  assign head_ready = entry_full_q[head_q] | (fin_valid & space_q != 3'(DEPTH) & fill_q == head_q);
+  // whether the head entry is full, and whether a FIN result would fill it, are registered a cycle
+  // ahead from the next state, because the sequencer's issue logic follows queue_space
+  logic       head_full_q;
+  logic       head_fill_q;
+  logic [1:0] head_next;
+  logic [1:0] fill_next;
+  logic [2:0] space_next;
+  logic       full_next [DEPTH];
+
+  always_comb begin
+    head_next  = head_q + 2'(start);
+    fill_next  = fill_q + 2'(fin_valid);
+    space_next = space_q - 3'(fin_issue) + 3'(start);
+    for (int i = 0; i < DEPTH; i++) begin
+      if (start && head_q == 2'(i)) begin
+        full_next[i] = 1'b0;
+      end else if (fin_valid && fill_q == 2'(i)) begin
+        full_next[i] = 1'b1;
+      end else begin
+        full_next[i] = entry_full_q[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_full_q <= 1'b0;
+      head_fill_q <= 1'b0;
+    end else begin
+      head_full_q <= full_next[head_next];
+      head_fill_q <= space_next != 3'(DEPTH) && fill_next == head_next;
+    end
+  end
+
+  assign head_ready = head_full_q | (fin_valid & head_fill_q);
   assign head_uf    = entry_uf_q[head_q];
-  assign head_x0    = entry_full_q[head_q] ? entry_x0_q[head_q] : fin_x0;
-  assign head_theta = entry_full_q[head_q] ? entry_theta_q[head_q] : fin_theta;
+  assign head_x0    = head_full_q ? entry_x0_q[head_q] : fin_x0;
+  assign head_theta = head_full_q ? entry_theta_q[head_q] : fin_theta;
 
   // issue: one rotation a cycle, strikes 0 to n-1 of the current node
   logic        busy_q;
@@ -215,17 +249,30 @@ module cfp_strike_rot (
     issue_side_q.last   <= last_strike & last_node;
   end
 
-  // r+1: UF * KT as two partial products, split at bit 13 of UF
-  logic signed [36:0] product_low;
-  logic signed [36:0] product_high;
-  logic signed [36:0] product_low_q;
-  logic        [23:0] product_high_q;
+  // r+1: UF * KT as a sum and a carry row
+  logic [36:0]        product_sum;
+  logic [36:0]        product_carry;
+  logic [36:0]        product_sum_q;
+  logic [36:0]        product_carry_q;
   logic        [18:0] product_x0_q;
   logic        [17:0] product_theta_q;
   side_t              product_side_q;
 
-  assign product_low  = 37'($signed({1'b0, node_uf_q[12:0]}) * issue_kt_q);
-  assign product_high = 37'($signed({1'b0, node_uf_q[24:13]}) * issue_kt_q);
+  cfp_mul #(
+    .A_WIDTH  (25),
+    .B_WIDTH  (24),
+    .A_SIGNED (1'b0),
+    .B_SIGNED (1'b1),
+    .ADDEND   (1'b0),
+    .WIDTH    (37)
+  ) u_product (
+    .a      (node_uf_q),
+    .b      (issue_kt_q),
+    .negate (1'b0),
+    .addend ('0),
+    .sum    (product_sum),
+    .carry  (product_carry)
+  );
 
   always_ff @(posedge gclk_front) begin
     if (!rst_n) begin
@@ -236,8 +283,8 @@ module cfp_strike_rot (
   end
 
   always_ff @(posedge gclk_front) begin
-    product_low_q   <= product_low;
-    product_high_q  <= product_high[23:0];
+    product_sum_q   <= product_sum;
+    product_carry_q <= product_carry;
     product_x0_q    <= node_x0_q;
     product_theta_q <= node_theta_q;
     product_side_q  <= issue_side_q;
@@ -253,7 +300,17 @@ module cfp_strike_rot (
   logic [17:0]        start_z_q;
   side_t              start_side_q;
 
-  assign phase_sum = 37'(product_low_q) + {product_high_q, 13'd0} + {product_theta_q, 19'd0} + 37'd262144;
+  logic [36:0] phase_row_sum;
+  logic [36:0] phase_row_carry;
+
+  cfp_csa_tree #(.WIDTH(37), .ROWS(3)) u_phase_tree (
+    .rows  ({product_sum_q, product_carry_q, {product_theta_q, 1'b1, 18'd0}}),
+    .sum   (phase_row_sum),
+    .carry (phase_row_carry)
+  );
+
+  cfp_add #(.WIDTH(37)) u_phase (.a(phase_row_sum), .b(phase_row_carry), .carry_in(1'b0), .sum(phase_sum));
+
   assign phase     = phase_sum[36:19];
   assign fold      = phase[17] ^ phase[16];
   assign minus_x0  = -20'(product_x0_q);

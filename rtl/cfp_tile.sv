@@ -132,10 +132,10 @@ module cfp_tile #(
   logic [4:0]  cma_op;
   logic [3:0]  cma_context;
   logic [9:0]  cma_tag;
-  logic [3:0]  read_0_context;
-  logic [3:0]  read_0_word;
-  logic [3:0]  read_1_context;
-  logic [3:0]  read_1_word;
+  logic [2:0][3:0] read_0_context;
+  logic [2:0][3:0] read_0_word;
+  logic [2:0][3:0] read_1_context;
+  logic [2:0][3:0] read_1_word;
   logic        lu_issue;
   logic        d2s_issue;
   logic        fin_issue;
@@ -163,12 +163,16 @@ module cfp_tile #(
   logic                cordic_out_valid;
   logic [2:0]          cordic_out_func;
   logic [TAG_WIDTH-1:0] cordic_out_tag;
+  logic                 cordic_ahead_valid;
+  logic [TAG_WIDTH-1:0] cordic_ahead_tag;
   logic [19:0]         cordic_out_re;
   logic [19:0]         cordic_out_im;
   logic [23:0]         cordic_out_kt;
 
   logic                cma_out_valid;
   logic [TAG_WIDTH-1:0] cma_out_tag;
+  logic                 cma_ahead_valid;
+  logic [TAG_WIDTH-1:0] cma_ahead_tag;
   logic [19:0]         cma_out_re;
   logic [19:0]         cma_out_im;
 
@@ -239,10 +243,10 @@ module cfp_tile #(
     .slice_start         (slice_start),
     .strike_count        (strike_count),
     .node_count          (node_count),
-    .cma_result_valid    (cma_out_valid),
-    .cma_result_tag      (cma_out_tag),
-    .cordic_result_valid (cordic_out_valid),
-    .cordic_result_tag   (cordic_out_tag),
+    .cma_ahead_valid     (cma_ahead_valid),
+    .cma_ahead_tag       (cma_ahead_tag),
+    .cordic_ahead_valid  (cordic_ahead_valid),
+    .cordic_ahead_tag    (cordic_ahead_tag),
     .queue_space         (queue_space),
     .uq_valid            (uq_valid),
     .xs_valid            (xs_valid),
@@ -400,27 +404,29 @@ module cfp_tile #(
   cfp_cordic #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_cordic (
-    .clk_core   (clk_core),
-    .rst_n      (reset_n_q),
-    .scan_en    (scan_en),
-    .in_valid   (cordic_issue),
-    .in_func    (cordic_func),
-    .in_a_re    (cordic_a_re),
-    .in_a_im    (read_0_data[19:0]),
-    .in_b_re    (cordic_b_re),
-    .in_b_im    (cordic_b_im),
-    .in_p       (cordic_p),
-    .in_exp     (cordic_exp),
-    .in_out_exp (cordic_out_exp),
-    .in_half    (cordic_half),
-    .in_negate  (cordic_negate),
-    .in_tag     (cordic_tag),
-    .out_valid  (cordic_out_valid),
-    .out_func   (cordic_out_func),
-    .out_tag    (cordic_out_tag),
-    .out_re     (cordic_out_re),
-    .out_im     (cordic_out_im),
-    .out_kt     (cordic_out_kt)
+    .clk_core    (clk_core),
+    .rst_n       (reset_n_q),
+    .scan_en     (scan_en),
+    .in_valid    (cordic_issue),
+    .in_func     (cordic_func),
+    .in_a_re     (cordic_a_re),
+    .in_a_im     (read_0_data[19:0]),
+    .in_b_re     (cordic_b_re),
+    .in_b_im     (cordic_b_im),
+    .in_p        (cordic_p),
+    .in_exp      (cordic_exp),
+    .in_out_exp  (cordic_out_exp),
+    .in_half     (cordic_half),
+    .in_negate   (cordic_negate),
+    .in_tag      (cordic_tag),
+    .ahead_valid (cordic_ahead_valid),
+    .ahead_tag   (cordic_ahead_tag),
+    .out_valid   (cordic_out_valid),
+    .out_func    (cordic_out_func),
+    .out_tag     (cordic_out_tag),
+    .out_re      (cordic_out_re),
+    .out_im      (cordic_out_im),
+    .out_kt      (cordic_out_kt)
   );
 
   // multiply-add operands: first product at issue, second product a cycle later, addend two cycles later
@@ -446,9 +452,13 @@ module cfp_tile #(
   logic [4:0]  cma_shift_2;
   logic        cma_c_negate;
   logic        cma_wrap_im;
-  logic [39:0] cma_a1;
-  logic [39:0] cma_b1;
-  logic [39:0] cma_a2;
+  logic        a1_port_0;
+  logic        a1_port_1;
+  logic [39:0] a1_other;
+  logic        b1_port_1;
+  logic [39:0] b1_other;
+  logic        a2_port_1;
+  logic [39:0] a2_other;
   logic [39:0] cma_b2;
   logic [39:0] cma_c;
 
@@ -461,21 +471,28 @@ module cfp_tile #(
     cma_shift_2     = 5'd12;
     cma_c_negate    = 1'b0;
     cma_wrap_im     = 1'b0;
-    cma_a1          = read_0_data;
-    cma_b1          = read_1_data;
+    a1_port_0       = 1'b1;
+    a1_port_1       = 1'b0;
+    a1_other        = '0;
+    b1_port_1       = 1'b1;
+    b1_other        = '0;
     case (cma_op)
       OP_D2S: begin
         cma_fused       = 1'b1;
         cma_modifiers_2 = M_CONJ_B;
-        cma_a1          = xs_head;
-        cma_b1          = xs_head;
+        a1_port_0       = 1'b0;
+        a1_other        = xs_head;
+        b1_port_1       = 1'b0;
+        b1_other        = xs_head;
       end
       OP_XMD: begin
         cma_modifiers_1 = M_NEGATE;
         cma_shift_1_re  = 5'd16;
         cma_shift_1_im  = 5'd16;
-        cma_a1          = read_1_data;
-        cma_b1          = {one_p, 20'd0};
+        a1_port_0       = 1'b0;
+        a1_port_1       = 1'b1;
+        b1_port_1       = 1'b0;
+        b1_other        = {one_p, 20'd0};
       end
       OP_PHW: begin
         cma_modifiers_1 = M_DIAG;
@@ -483,14 +500,18 @@ module cfp_tile #(
         cma_shift_1_im  = 5'd9 - {2'd0, cma_s};
         cma_c_negate    = 1'b1;
         cma_wrap_im     = 1'b1;
-        cma_a1          = read_1_data;
-        cma_b1          = {constant[K_KT1], constant[K_KT2]};
+        a1_port_0       = 1'b0;
+        a1_port_1       = 1'b1;
+        b1_port_1       = 1'b0;
+        b1_other        = {constant[K_KT1], constant[K_KT2]};
       end
       OP_LDK: begin
         cma_shift_1_re = 5'd16;
         cma_shift_1_im = 5'd16;
-        cma_a1         = read_1_data;
-        cma_b1         = {constant[K_KTS2], 20'd0};
+        a1_port_0      = 1'b0;
+        a1_port_1      = 1'b1;
+        b1_port_1      = 1'b0;
+        b1_other       = {constant[K_KTS2], 20'd0};
       end
       OP_QS: begin
         cma_fused       = 1'b1;
@@ -513,45 +534,59 @@ module cfp_tile #(
         cma_modifiers_1 = M_NEGATE;
         cma_shift_1_re  = 5'd21;
         cma_shift_1_im  = 5'd21;
-        cma_a1          = {sigma_fixed, 20'd0};
-        cma_b1          = {rho_fixed, 20'd0};
+        a1_port_0       = 1'b0;
+        a1_other        = {sigma_fixed, 20'd0};
+        b1_port_1       = 1'b0;
+        b1_other        = {rho_fixed, 20'd0};
       end
       OP_SR: begin
         cma_shift_1_re = 5'd20;
         cma_shift_1_im = 5'd20;
-        cma_a1         = {sigma_fixed, 20'd0};
-        cma_b1         = {rho_fixed, 20'd0};
+        a1_port_0      = 1'b0;
+        a1_other       = {sigma_fixed, 20'd0};
+        b1_port_1      = 1'b0;
+        b1_other       = {rho_fixed, 20'd0};
       end
       OP_T: begin
         cma_shift_1_re = 5'd16;
         cma_shift_1_im = 5'd16;
-        cma_a1         = {constant[K_LNK], 20'd0};
-        cma_b1         = {one_p, 20'd0};
+        a1_port_0      = 1'b0;
+        a1_other       = {constant[K_LNK], 20'd0};
+        b1_port_1      = 1'b0;
+        b1_other       = {one_p, 20'd0};
       end
       OP_T2: begin
         cma_modifiers_1 = M_NEGATE;
         cma_shift_1_re  = 5'd16;
         cma_shift_1_im  = 5'd16;
-        cma_a1          = {constant[K_LNS], 20'd0};
-        cma_b1          = {two_p, 20'd0};
+        a1_port_0       = 1'b0;
+        a1_other        = {constant[K_LNS], 20'd0};
+        b1_port_1       = 1'b0;
+        b1_other        = {two_p, 20'd0};
       end
       OP_KT1: begin
         cma_shift_1_re = 5'd20;
         cma_shift_1_im = 5'd20;
-        cma_a1         = {constant[K_KTS2], 20'd0};
-        cma_b1         = {tau_fixed, 20'd0};
+        a1_port_0      = 1'b0;
+        a1_other       = {constant[K_KTS2], 20'd0};
+        b1_port_1      = 1'b0;
+        b1_other       = {tau_fixed, 20'd0};
       end
       OP_KT2: begin
         cma_shift_1_re = 5'd13;
         cma_shift_1_im = 5'd13;
-        cma_a1         = {constant[K_KT1], 20'd0};
-        cma_b1         = {inv_two_pi_p, 20'd0};
+        a1_port_0      = 1'b0;
+        a1_other       = {constant[K_KT1], 20'd0};
+        b1_port_1      = 1'b0;
+        b1_other       = {inv_two_pi_p, 20'd0};
       end
       OP_LFIN: begin
         cma_shift_1_re = 5'd16;
         cma_shift_1_im = 5'd16;
-        cma_a1         = {constant[K_KTS2], 20'd0};
-        cma_b1         = {two_ln2_w, 20'd0};
+        a1_port_0      = 1'b0;
+        a1_other       = {constant[K_KTS2], 20'd0};
+        b1_port_1      = 1'b0;
+        b1_other       = {two_ln2_w, 20'd0};
       end
       default: begin
       end
@@ -559,12 +594,14 @@ module cfp_tile #(
   end
 
   always_comb begin
-    cma_a2 = read_1_data;
-    cma_b2 = {one_p, 20'd0};
+    a2_port_1 = 1'b1;
+    a2_other  = '0;
+    cma_b2    = {one_p, 20'd0};
     case (cma_op_1_q)
       OP_D2S: begin
-        cma_a2 = suh_head;
-        cma_b2 = suh_head;
+        a2_port_1 = 1'b0;
+        a2_other  = suh_head;
+        cma_b2    = suh_head;
       end
       OP_LL: begin
         cma_b2 = {constant[K_KTS2], 20'd0};
@@ -574,19 +611,27 @@ module cfp_tile #(
     endcase
   end
 
+  logic        c_re_port_1;
+  logic        c_im_port_1;
+  logic [39:0] c_other;
+
   always_comb begin
-    cma_c = '0;
+    c_re_port_1 = 1'b0;
+    c_im_port_1 = 1'b0;
+    c_other     = '0;
     case (cma_op_2_q)
-      OP_XMD, OP_QS: cma_c = addend_xs;
-      OP_PHW:        cma_c = {read_1_data[39:20], 20'd0};
-      OP_LL:         cma_c = read_1_data;
-      OP_A:          cma_c = {kappa_fixed, 20'd0};
-      OP_T:          cma_c = {constant[K_LNT], 20'd0};
-      OP_T2:         cma_c = {constant[K_T], 20'd0};
-      OP_LFIN:       cma_c = {constant[K_LNDU], 20'd0};
-      default:       cma_c = '0;
+      OP_XMD, OP_QS: c_other     = addend_xs;
+      OP_PHW:        c_re_port_1 = 1'b1;
+      OP_LL:         {c_re_port_1, c_im_port_1} = 2'b11;
+      OP_A:          c_other     = {kappa_fixed, 20'd0};
+      OP_T:          c_other     = {constant[K_LNT], 20'd0};
+      OP_T2:         c_other     = {constant[K_T], 20'd0};
+      OP_LFIN:       c_other     = {constant[K_LNDU], 20'd0};
+      default:       c_other     = '0;
     endcase
   end
+
+  assign cma_c = ({{20{c_re_port_1}}, {20{c_im_port_1}}} & read_1_data) | c_other;
 
   cfp_cma #(
     .TAG_WIDTH (TAG_WIDTH)
@@ -604,16 +649,20 @@ module cfp_tile #(
     .in_shift_2     (cma_shift_2),
     .in_c_negate    (cma_c_negate),
     .in_wrap_im     (cma_wrap_im),
-    .a1_re          (cma_a1[39:20]),
-    .a1_im          (cma_a1[19:0]),
-    .b1_re          (cma_b1[39:20]),
-    .b1_im          (cma_b1[19:0]),
-    .a2_re          (cma_a2[39:20]),
-    .a2_im          (cma_a2[19:0]),
-    .b2_re          (cma_b2[39:20]),
-    .b2_im          (cma_b2[19:0]),
+    .read_0         (read_0_data),
+    .read_1         (read_1_data),
+    .a1_port_0      (a1_port_0),
+    .a1_port_1      (a1_port_1),
+    .b1_port_1      (b1_port_1),
+    .a2_port_1      (a2_port_1),
+    .a1_other       (a1_other),
+    .b1_other       (b1_other),
+    .a2_other       (a2_other),
+    .b2             (cma_b2),
     .c_re           (cma_c[39:20]),
     .c_im           (cma_c[19:0]),
+    .ahead_valid    (cma_ahead_valid),
+    .ahead_tag      (cma_ahead_tag),
     .out_valid      (cma_out_valid),
     .out_tag        (cma_out_tag),
     .re_q           (cma_out_re),
