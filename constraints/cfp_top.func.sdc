@@ -39,8 +39,7 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# The chains carry no data in this mode, so their ports take no outside delay. Chain 16 is the fabric
-# chain, the others run on clk_core.
+# Chain 16 is the fabric chain, the others run on clk_core.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
@@ -49,6 +48,10 @@ set_input_delay {*}$core 0 $core_scan_in
 set_output_delay {*}$core 0 $core_scan_out
 set_input_delay {*}$fabric 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$fabric 0 [get_ports {scan_out[16]}]
+# scan_en is 0 here, so the scan inputs reach no register's D through the scan multiplexers and the scan
+# outputs carry nothing. The shift mode times these ports with their own budgets.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # core reset
 set core_syncs [get_cells {u_core_reset_sync.sync_q* u_egress_reset_sync.sync_q*}]
@@ -57,8 +60,11 @@ set core_gated [get_ports {slice_ready price_valid}]
 # The reset is asserted asynchronously and released through the synchronizers in the west head and the
 # east tail. A core cycle keeps the two releases within a cycle of each other.
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_syncs
-# slice_ready and price_valid fall as the reset asserts, so that no transfer completes at the next edge
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_gated
+# The assertion reaches slice_ready and price_valid asynchronously, across the die for price_valid. The
+# interface lets them fall within two core cycles of rst_core_n falling. The ingress and egress enter reset
+# on the nets that gate the two ports, so a transfer in that window is one that they count as made.
+set_max_delay 1875 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_gated
+set_false_path -hold -from [get_ports rst_core_n] -to $core_gated
 # The synchronous resets behind the synchronizers may take the assertion at any edge while the reset is
 # held, which is at least 24 core cycles.
 set_max_delay 22500 -ignore_clock_latency -from [get_ports rst_core_n]

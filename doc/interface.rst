@@ -484,9 +484,14 @@ clk_fabric cycles, whichever is longer (22.5 ns at the nominal clocks). This
 lets the reset pass along the spine to every tile column, and lets each domain
 see the other's handshake signals fall before the reset ends.
 
-A port that belongs to a domain in reset takes no transfer. slice_ready,
-price_valid and ahb_hreadyout are forced to 0 as soon as their reset is
-asserted, before any clock edge, and ahb_hresp is forced to 0.
+A port that belongs to a domain in reset takes no transfer. ahb_hreadyout is
+forced to 0 as soon as rst_fabric_n is asserted, before any clock edge, and
+ahb_hresp is forced to 0. slice_ready and price_valid fall within two clk_core
+cycles of rst_core_n falling, without waiting for a clock edge. The ingress and
+egress enter reset on the same internal signal that forces these two ports to
+0, so a transfer at an edge in that window is handled as if the reset had been
+asserted just after it: a beat is lost with its slice, and a price counts as
+delivered.
 
 .. list-table::
    :header-rows: 1

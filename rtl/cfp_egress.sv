@@ -70,6 +70,13 @@ module cfp_egress (
   logic        entry_sign_q      [ENTRIES];
   logic [43:0] entry_magnitude_q [ENTRIES];
   logic        launch;
+  logic [1:0]  read_next;
+  logic        head_bypass;
+  logic [3:0]  head_strike_next;
+  logic [3:0]  head_strike_q;
+  logic [15:0] head_select_q;
+  logic        head_sign_q;
+  logic [43:0] head_magnitude_q;
 
   assign magnitude_in = sum_data[43] ? 44'd0 - sum_data : sum_data;
 
@@ -97,6 +104,26 @@ module cfp_egress (
     end
   end
 
+  // The entry at the read pointer is also held in registers of its own, loaded with the entry that the
+  // pointer reaches next or with the sum written to it, so that the launch muxes start from a register.
+  assign read_next   = rst_n ? buffer_read_q + {1'b0, launch} : 2'd0;
+  assign head_bypass = sum_valid & (buffer_write_q == read_next);
+
+  assign head_strike_next = head_bypass ? sum_strike : entry_strike_q[read_next];
+
+  // the strike is also kept one-hot, to select the prefactor
+  always_ff @(posedge clk) begin
+    head_strike_q <= head_strike_next;
+    head_select_q <= 16'd1 << head_strike_next;
+    if (head_bypass) begin
+      head_sign_q      <= sum_data[43];
+      head_magnitude_q <= magnitude_in;
+    end else begin
+      head_sign_q      <= entry_sign_q[read_next];
+      head_magnitude_q <= entry_magnitude_q[read_next];
+    end
+  end
+
   // launch
   // A sum enters the pipeline once its slice's descriptor is complete and a queue place is reserved for it.
   logic [4:0]  reserved_q;
@@ -104,7 +131,7 @@ module cfp_egress (
   logic [3:0]  head_strike;
   logic        head_last;
 
-  assign head_strike = entry_strike_q[buffer_read_q];
+  assign head_strike = head_strike_q;
   assign head_last   = {1'b0, head_strike} == strikes_q - 5'd1;
   assign launch      = (buffer_count_q != 3'd0) & described_q & (reserved_q < PLACES);
 
@@ -125,10 +152,18 @@ module cfp_egress (
   logic [31:0] integral_launch_q;
   logic        integral_round_up_launch_q;
   logic [31:0] prefactor_launch_q;
+  logic [30:0] head_prefactor;
+
+  always_comb begin
+    head_prefactor = 31'd0;
+    for (int s = 0; s < 16; s++) begin
+      head_prefactor = head_prefactor | (prefactor_q[s] & {31{head_select_q[s]}});
+    end
+  end
 
   cfp_fixed_to_fp32 u_integral (
-    .sign      (entry_sign_q[buffer_read_q]),
-    .magnitude (entry_magnitude_q[buffer_read_q]),
+    .sign      (head_sign_q),
+    .magnitude (head_magnitude_q),
     .value     (integral),
     .round_up  (integral_round_up)
   );
@@ -136,7 +171,7 @@ module cfp_egress (
   always_ff @(posedge clk) begin
     integral_launch_q          <= integral;
     integral_round_up_launch_q <= integral_round_up;
-    prefactor_launch_q         <= {1'b0, prefactor_q[head_strike]};
+    prefactor_launch_q         <= {1'b0, head_prefactor};
   end
 
   always_ff @(posedge clk) begin
@@ -198,6 +233,7 @@ module cfp_egress (
   logic [3:0]  queue_count_q;
   logic        queue_empty;
   logic        output_free;
+  logic        output_load;
   logic        bypass;
   logic        push;
   logic        pop;
@@ -211,6 +247,9 @@ module cfp_egress (
   assign bypass      = price_new_valid & queue_empty & output_free;
   assign pop         = ~queue_empty & output_free;
   assign push        = price_new_valid & ~bypass;
+
+  // same as pop | bypass, with price_ready only in the enable
+  assign output_load = output_free & (~queue_empty | price_new_valid);
 
   logic [44:0] queue_head;
 
@@ -227,10 +266,8 @@ module cfp_egress (
     if (push) begin
       queue_q[queue_write_q] <= price_new;
     end
-    if (pop) begin
-      output_q <= queue_head;
-    end else if (bypass) begin
-      output_q <= price_new;
+    if (output_load) begin
+      output_q <= queue_empty ? price_new : queue_head;
     end
   end
 

@@ -14,16 +14,35 @@ module cfp_fixed_to_fp32 (
   logic        sticky;
   logic        zero;
 
-  always_comb begin
-    leading_zeros = 6'd44;
-    for (int i = 0; i < 44; i++) begin
-      if (magnitude[i]) begin
-        leading_zeros = 6'(43 - i);
+  // leading zeros by a tree over the magnitude padded to 64 bits: a node of level k covers 2^(k+1) bits,
+  // and its count takes the lower half's when the upper half is all zero
+  logic [63:0] padded;
+
+  assign padded = {magnitude, 20'd0};
+
+  for (genvar level = 0; level < 6; level++) begin : gen_level
+    localparam int NODES = 32 >> level;
+
+    logic [NODES-1:0] empty;
+    logic [level:0]   count [NODES];
+
+    for (genvar n = 0; n < NODES; n++) begin : gen_node
+      if (level == 0) begin : gen_leaf
+        assign empty[n] = ~(padded[2*n+1] | padded[2*n]);
+        assign count[n] = ~padded[2*n+1];
+      end else begin : gen_join
+        logic upper_empty;
+
+        assign upper_empty = gen_level[level-1].empty[2*n+1];
+        assign empty[n]    = upper_empty & gen_level[level-1].empty[2*n];
+        assign count[n]    = upper_empty ? {1'b1, gen_level[level-1].count[2*n]}
+                                         : {1'b0, gen_level[level-1].count[2*n+1]};
       end
     end
   end
 
-  assign zero       = magnitude == 44'd0;
+  assign leading_zeros = gen_level[5].count[0];
+  assign zero          = gen_level[5].empty[0];
   assign normalized = magnitude << leading_zeros;
   assign guard      = normalized[19];
   assign sticky     = normalized[18:0] != 19'd0;

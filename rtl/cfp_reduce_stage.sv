@@ -64,28 +64,31 @@ module cfp_reduce_stage #(
     if (k < 2 || WEST_INPUT) begin : gen_buffer
       localparam int WIDTH = (k == 2) ? 44 : 40;
 
-      logic [1:0]       write_ptr_q;
-      logic [1:0]       read_ptr_q;
-      logic [2:0]       count_q;
-      logic [2:0]       count_next;
-      logic             ready_q;
-      logic [3:0]       entry_strike [ENTRIES];
-      logic [WIDTH-1:0] entry_data   [ENTRIES];
-      logic [WIDTH-1:0] head_raw;
+      logic [1:0]         write_ptr_q;
+      logic [ENTRIES-1:0] read_select_q;
+      logic [2:0]         count_q;
+      logic [2:0]         count_next;
+      logic               ready_q;
+      logic [3:0]         entry_strike [ENTRIES];
+      logic [WIDTH-1:0]   entry_data   [ENTRIES];
+      logic [WIDTH-1:0]   head_raw;
+      logic [3:0]         head_strike_raw;
 
       assign count_next = count_q + {2'd0, in_valid[k]} - {2'd0, fire};
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          write_ptr_q <= 2'd0;
-          read_ptr_q  <= 2'd0;
-          count_q     <= 3'd0;
-          ready_q     <= 1'b1;
+          write_ptr_q   <= 2'd0;
+          read_select_q <= ENTRIES'(1);
+          count_q       <= 3'd0;
+          ready_q       <= 1'b1;
         end else begin
           write_ptr_q <= write_ptr_q + {1'b0, in_valid[k]};
-          read_ptr_q  <= read_ptr_q + {1'b0, fire};
           count_q     <= count_next;
           ready_q     <= count_next < 3'd2;
+          if (fire) begin
+            read_select_q <= {read_select_q[ENTRIES-2:0], read_select_q[ENTRIES-1]};
+          end
         end
       end
 
@@ -110,9 +113,18 @@ module cfp_reduce_stage #(
         assign entry_data[e]   = data_q;
       end
 
-      assign head_raw       = entry_data[read_ptr_q];
+      // the read pointer is kept one-hot, so that the head is picked by AND-OR without a decoder
+      always_comb begin
+        head_raw        = '0;
+        head_strike_raw = 4'd0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          head_raw        = head_raw | (entry_data[e] & {WIDTH{read_select_q[e]}});
+          head_strike_raw = head_strike_raw | (entry_strike[e] & {4{read_select_q[e]}});
+        end
+      end
+
       assign head_data[k]   = {{(45 - WIDTH){head_raw[WIDTH-1]}}, head_raw[WIDTH-2:0]};
-      assign head_strike[k] = entry_strike[read_ptr_q];
+      assign head_strike[k] = head_strike_raw;
       assign nonempty[k]    = count_q != 3'd0;
       assign in_ready[k]    = ready_q;
     end else begin : gen_absent
@@ -128,7 +140,22 @@ module cfp_reduce_stage #(
   assign west_ready  = in_ready[2];
 
   // sum and east output
-  assign sum = head_data[0] + head_data[1] + head_data[2];
+  // The three heads are compressed to a sum and a carry word, so that one prefix adder is the only carry chain.
+  logic [43:0] partial_sum;
+  logic [43:0] partial_carry;
+
+  assign partial_sum   = head_data[0] ^ head_data[1] ^ head_data[2];
+  assign partial_carry = {(head_data[0][42:0] & head_data[1][42:0]) | (head_data[0][42:0] & head_data[2][42:0])
+                          | (head_data[1][42:0] & head_data[2][42:0]), 1'b0};
+
+  cfp_add #(
+    .WIDTH (44)
+  ) u_sum_add (
+    .a        (partial_sum),
+    .b        (partial_carry),
+    .carry_in (1'b0),
+    .sum      (sum)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -31,8 +31,16 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
-export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+# At 0.55 the egress was drawn out over three columns of the narrow spine, and its multiplier missed the
+# clock on the wires. Register spreading had pulled it the same way.
+export PLACE_DENSITY = 0.70
+export GLOBAL_PLACEMENT_ARGS = -skip_register_spreading
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cfp_top/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/cfp_top/detail_place.tcl
+# buffer and its pitch in um for the reset input to the east end
+export RESET_REPEATER = BUFx6f_ASAP7_75t_SL
+export RESET_REPEATER_PITCH = 70
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cfp_top/scan_chains.tcl
 
 # scan: a clk_core chain through each tile, and one clk_fabric chain
 export SCAN_CHAINS = clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} clk_fabric {16}
