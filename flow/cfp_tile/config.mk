@@ -33,6 +33,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/cfp_tile/post_place.tcl
 # scan
 export SCAN_CHAINS = clk_core {0 1 2 3}
 
-# reserved M6 bands: one band of RESERVED_BAND_ROWS rows in every RESERVED_PERIOD_ROWS rows
+# reserved M6 bands: one band of RESERVED_BAND_ROWS rows in every RESERVED_PERIOD_ROWS rows. Seventeen
+# rows of 48 rather than sixteen, because the last period is cut short by the core edge and sixteen then
+# left the bands just under a third of the tracks.
 export RESERVED_PERIOD_ROWS = 48
-export RESERVED_BAND_ROWS = 16
+export RESERVED_BAND_ROWS = 17

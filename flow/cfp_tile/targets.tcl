@@ -7,7 +7,7 @@ set targets {
     * south {M3 M5}
   }
   supply_pins M6
-  reserved {M6 0.33}
+  reserved {M6 0.3334}
   chains {clk_core 4}
   sync_first *sync_q1*
   bitslice_um 1.0
