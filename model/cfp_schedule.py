@@ -205,10 +205,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--nodes", type=int, default=16)
     parser.add_argument("--strikes", type=int, default=16)
+    parser.add_argument("--require", metavar="CONTEXTS:CYCLES",
+                        help="fail unless this context count gives a slice of at most these cycles")
     args = parser.parse_args()
     for contexts in range(8, 13):
         tile = simulate(contexts, args.nodes, args.strikes)
         print("contexts %2d  tile %4d  slice %4d" % (contexts, tile, slice_cycles(contexts, args.nodes, args.strikes)))
+    if args.require:
+        contexts, limit = (int(part) for part in args.require.split(":"))
+        cycles = slice_cycles(contexts, args.nodes, args.strikes)
+        if cycles > limit:
+            raise SystemExit("FAIL: %d contexts give %d cycles, above %d" % (contexts, cycles, limit))
+        print("PASS: %d contexts give %d cycles, at most %d" % (contexts, cycles, limit))
 
 
 if __name__ == "__main__":
