@@ -1170,10 +1170,13 @@ whole row run on the reserved M6 bands over the tiles, with their registers
 and repeaters in the channels and the spine.
 
 Signals route up to M7. The power grid is an M8 and M9 mesh, joined by M7
-straps to each tile's M6 straps. Eight 80 µm columns with seven 10 µm channels
-take 710 µm, and the head and tail bring the die to about 780 µm. Two 120 µm
-rows and a 20 µm spine make it about 260 µm tall. The slice input, AHB, clocks
-and resets enter on the west edge, and the prices leave on the east edge.
+straps to each tile's M6 straps. The plan's 80 µm by 120 µm tile gave a die of
+about 780 µm by 260 µm. The tile of the first synthesis is larger (section
+Cell budget): its outline at 57% is 111.8 µm by 166.9 µm, so eight columns with
+seven 10 µm channels and the 20 µm head and tail make the die 1006.9 µm wide,
+and two rows about a 10.5 µm spine make it 346.4 µm tall. The slice input,
+AHB, clocks and resets enter on the west edge, and the prices leave on the
+east edge.
 
 
 Clocks, modes and resets
@@ -1370,6 +1373,32 @@ has no choice to make among contexts. Where it leaves the tile off 30,000
 cells, the planned size is corrected. Nothing
 is padded and no function is cut to reach it.
 
-**First synthesis: not yet run.** The cell counts of both levels and the
-chosen NODE_CONTEXTS are recorded here from the synthesis of record when it
-exists.
+The first synthesis of each level (``make synth-tile`` and ``make
+synth-top`` at commit a4a9c52) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - level
+     - cells
+     - registers
+     - note
+   * - cfp_tile
+     - 55,869
+     - 15,490
+     - NODE_CONTEXTS = 12; register file 13,264 cells, CORDIC 13,201,
+       rotator 7,285, multiply-add 7,638
+   * - cfp_top
+     - 28,301
+     - 8,895
+     - control only, the sixteen tiles as black boxes
+
+Both are well above the plan, mostly from side information carried along the
+CORDIC and rotator stages, the register file's read multiplexers and the
+four-entry partial-sum buffers. With NODE_CONTEXTS fixed at 12 by the slice
+time, the planned sizes are corrected to 60,000 cells a tile and 30,000 cells
+of top-level control, within the locked ceilings; the tile outline and die
+above follow from them. The timing work on the tile's carry chains (run
+record ``runs/tile_adders.rst``) brought the tile to 59,765 cells and 15,726
+registers at commit 9932334.
