@@ -36,7 +36,23 @@ endef
 # gate-level and RTL simulation: $(call simulate,file list,top,seed)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
-# equivalence of a netlist with the RTL: $(call equivalence,job file)
-equivalence = $(EQCHECK) --config $(1)
+# equivalence of a placed design with its RTL, in functional mode:
+# $(call equivalence,top,database,RTL files,clocks,synthesis stages,work folder)
+# Scan is held off and its outputs are taken off both sides. Only exit 0 of the checker passes.
+PYTHON ?= python3
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 600
+EQUIV_LIBS ?= $(ASAP7_SLOW_LIBS)
+EQUIV_HOLD ?= scan_en=0
+EQUIV_REMOVED_PORTS ?= scan_out
+EQUIV_IGNORED_CELLS ?= $(foreach vt,$(ASAP7_VTS),TAPCELL_ASAP7_75t_$(vt))
+
+define equivalence
+	GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py --top $(1) --odb $(2) \
+	  $(foreach clock,$(4),--clock $(clock)) --stages $(5) --work $(6) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  $(foreach hold,$(EQUIV_HOLD),--hold $(hold)) $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
+	  $(foreach cell,$(EQUIV_IGNORED_CELLS),--ignore-cell $(cell)) \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(3)
+endef
 
 endif
