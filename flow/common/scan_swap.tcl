@@ -43,3 +43,7 @@ foreach inst $plain {
   incr swapped
 }
 utl::info FLW 913 "scan swap: $swapped flip-flops replaced by scan flip-flops"
+
+# Each swap destroys and recreates a flip-flop, which drops the exceptions that name it (the crossing
+# bounds among them), so the stage's constraints are read again onto the new instances.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
