@@ -213,8 +213,20 @@ diagnosis and the fix.
      - —
      - —
      - scan chain end fixed; check passes
+   * - P11
+     - top, 3248b91
+     - −46.4
+     - −254.7
+     - +33.3
+     - —
+     - —
+     - 5,644 in the spine
+     - crossing bounds read again after the scan swap
 
 Records:
 
 * ``tile_adders.rst``: runs T1 to T11.
-* ``top_reset_and_egress.rst``: runs P1 to P10.
+* ``top_reset_and_egress.rst``: runs P1 to P11.
+
+Pictures: ``tile_placed.png`` (T11) and ``top_placed.png`` (P11), cells
+coloured by unit.

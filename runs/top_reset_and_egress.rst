@@ -2,7 +2,7 @@
 Top placement: the reset across the die, egress
 =================================================
 
-Runs P1 to P10 of ``runs.rst``, the top with the sixteen tiles as macros timed
+Runs P1 to P11 of ``runs.rst``, the top with the sixteen tiles as macros timed
 by the tile's placed views, each through detailed placement with
 ``make synth-top place-top``.
 
@@ -65,7 +65,9 @@ Six egress endpoints (``integral_launch_q``, −42 ps) and eight ingress ones
 (``u_product.high_q``, −27 ps) still fail. From one run to the next the
 result moves by up to about 60 ps with where the egress lands.
 
-Not checked: the tile views were those of the placed tile before its own
-timing fixes, and the flow's floorplan step drops the crossing exceptions
-after the scan swap (STA-3294), so the crossing paths were not timed as the
-committed constraints bound them during these placements.
+P1 to P10 used tile views older than the tile's own timing fixes, and the
+flow's floorplan step had dropped the crossing bounds when the scan swap
+recreated the flip-flops (STA-3294), so those placements did not time the
+crossings as the committed constraints bound them. P11 reads the constraints
+again after the swap and uses views of the T11 tile: −46.4 ps, TNS −254.7 ps,
+hold +33.3 ps.
