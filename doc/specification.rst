@@ -1170,7 +1170,7 @@ whole row run on the reserved M6 bands over the tiles, with their registers
 and repeaters in the channels and the spine.
 
 Signals route up to M7. The power grid is an M8 and M9 mesh, joined by M7
-straps to each tile's M6 straps. The plan's 80 µm by 120 µm tile gave a die of
+straps to each tile's M6 straps. The first estimate of an 80 µm by 120 µm tile gave a die of
 about 780 µm by 260 µm. The tile of the first synthesis is larger (section
 Cell budget): its outline at 57% is 111.8 µm by 166.9 µm, so eight columns with
 seven 10 µm channels and the 20 µm head and tail make the die 1006.9 µm wide,
@@ -1394,7 +1394,7 @@ synth-top`` at commit a4a9c52) gave:
      - 8,895
      - control only, the sixteen tiles as black boxes
 
-Both are well above the plan, mostly from side information carried along the
+Both are well above the estimate, mostly from side information carried along the
 CORDIC and rotator stages, the register file's read multiplexers and the
 four-entry partial-sum buffers. With NODE_CONTEXTS fixed at 12 by the slice
 time, the planned sizes are corrected to 60,000 cells a tile and 30,000 cells
