@@ -36,41 +36,23 @@
     "sync": true
   },
   "bench": {
-    "top": "cfp_tb",
+    "top": "cfp_tile_tb",
     "files": [
-      "rtl/cfp_sync.sv",
-      "rtl/cfp_reset_sync.sv",
-      "rtl/cfp_fp32_to_fixed.sv",
-      "rtl/cfp_fp32_product_round.sv",
-      "rtl/cfp_fp32_mul_serial.sv",
-      "rtl/cfp_fp32_mul.sv",
-      "rtl/cfp_fp32_sqrt.sv",
-      "rtl/cfp_fp32_sub.sv",
-      "rtl/cfp_fixed_to_fp32.sv",
-      "rtl/cfp_ahb_regs.sv",
-      "rtl/cfp_cfg_cdc.sv",
-      "rtl/cfp_ingress.sv",
-      "rtl/cfp_slice_ctrl.sv",
-      "rtl/cfp_bcast_stage.sv",
-      "rtl/cfp_reduce_stage.sv",
-      "rtl/cfp_egress.sv",
-      "rtl/cfp_top.sv",
-      "tb/cfp_tb.sv"
+      "tb/cfp_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/tile"
     ],
-    "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=cases",
+      "+test=grids",
+      "+test=random",
+      "+test=beyond",
+      "+test=ties",
       "+test=stall",
-      "+test=framing",
-      "+test=config",
-      "+test=extreme"
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,7 @@ import os
 import random
 import struct
 import sys
+from fractions import Fraction
 from multiprocessing import Pool
 
 import numpy
@@ -51,6 +52,8 @@ TYPICAL = [
     dict(kappa=3.0, theta=0.09, sigma=0.3, rho=-0.5, v0=0.09, tau=0.25, F=50.0, D=0.99),
     dict(kappa=0.5, theta=0.06, sigma=0.9, rho=-0.9, v0=0.02, tau=5.0, F=1000.0, D=0.8),
     dict(kappa=6.0, theta=0.02, sigma=0.2, rho=0.3, v0=0.05, tau=2.0, F=1.0, D=1.0),
+    # e = exp(-d tau) has a negative real part at a node of every tile when N = 32
+    dict(kappa=2.0, theta=0.5, sigma=3.0, rho=-0.9, v0=0.04, tau=0.5, F=20.0, D=0.95),
 ]
 
 
@@ -148,9 +151,71 @@ def run_stall(rng):
     return pairs, slices
 
 
+def term_rounds_to_min_normal(params, strikes, grid, trunc):
+    """D for which fl(P_s * I_s) of some strike is exactly below 2^-126 and rounds up to it, or None.
+
+    I_s does not depend on D, so the prefactor is stepped through the FP32 values of D near
+    2^-126 / (I_s * sqrt(F K_s) / pi) until the exact product falls in [2^-126 - 2^-150, 2^-126).
+    D*F must then be small enough that the price shows a change of 2^-145 in that term.
+    """
+    probe = dict(params, D=1.0)
+    with numpy.errstate(all="ignore"):
+        _, totals = cfp_model.price_slice(probe, strikes, grid, trunc)
+    forward = numpy.float32(params["F"])
+    root_f = cfp_model.f32sqrt(forward)
+    low = Fraction(2) ** -126 - Fraction(2) ** -150
+    high = Fraction(2) ** -126
+    term = numpy.float32(2.0 ** -126)
+    nudged = numpy.float32(2.0 ** -126 + 2.0 ** -145)
+    for s, total in enumerate(totals):
+        integral = cfp_model.sum_to_f32(total)
+        if integral <= 0:
+            continue
+        root = cfp_model.f32mul(root_f, cfp_model.f32sqrt(numpy.float32(strikes[s])))
+        scale = Fraction(float(integral)) * Fraction(float(root)) * Fraction(float(cfp_model.INV_PI_F32))
+        centre = bits(float(high / scale))
+        for step in range(-4096, 4096):
+            discount = cfp_model.bits_f32(centre + step)
+            prefactor = cfp_model.f32mul(cfp_model.f32mul(discount, root), cfp_model.INV_PI_F32)
+            if low <= Fraction(float(prefactor)) * Fraction(float(integral)) < high:
+                df = cfp_model.f32mul(discount, forward)
+                if cfp_model.f32sub(df, term) != cfp_model.f32sub(df, nudged):
+                    return centre + step
+    return None
+
+
+def special_slices(first_tag):
+    """Valid slices whose prices reach the limits of the FP32 arithmetic and of the fixed formats."""
+    base = dict(TYPICAL[0])
+    spread = [60.0, 80.0, 90.0, 100.0, 110.0, 130.0, 200.0, 40.0]
+    huge = 2.3e38
+    specials = [
+        # D*F is 2^-126 - 2^-150 before rounding, and every prefactor is flushed to zero
+        (dict(base, D=0x00C00000, F=0x3F2AAAAA), [1e-30, 0.5, 0.66, 1.0]),
+        # D*F overflows while P_s * I_s stays finite (price +inf) or overflows too (NaN)
+        (dict(base, F=huge, D=1.5), [huge * r for r in (0.25, 0.5, 0.75, 0.9, 0.97, 1.0, 1.2)] + [1e-30]),
+        # fixed values past their formats, then at their limits where rounding reaches them
+        (dict(base, kappa=5000.0, sigma=9.5, rho=-12.0, tau=0.5), spread),
+        (dict(base, kappa=127.99999, sigma=0.3, rho=7.999999, tau=10.0), spread),
+    ]
+    return [Slice(params, ks, len(ks), (first_tag + index) & 0xFF) for index, (params, ks) in enumerate(specials)]
+
+
+def tiny_term_slice(grid, trunc, tag):
+    """A slice in which P_s * I_s of one strike rounds up to the smallest normal, on the given grid."""
+    strikes = [1.5, 1e-30, 1.0, 2.0, 4.0, 3e-38, 10.0, 0.1, 0.2, 0.3, 0.5, 0.05]
+    # a prefactor is normal only where 0 < I_s < 1, and not every grid has such a strike that rounds up
+    for forward in (4.0, 5.0, 3.0, 6.0, 7.0, 2.5, 8.0, 9.0):
+        params = dict(TYPICAL[0], F=forward)
+        params["D"] = term_rounds_to_min_normal(params, strikes, grid, trunc)
+        if params["D"] is not None:
+            return Slice(params, strikes, len(strikes), tag)
+    raise SystemExit("no discount factor rounds a term of the tiny slice up to the smallest normal")
+
+
 def run_framing(rng):
     pairs = [RESET_PAIR, (16, 0x3FFFFF)]
-    good = normal_slices(rng, [16, 8, 16, 4], 0x40)
+    good = special_slices(0x40)
     bad_params, bad_strikes = typical(rng, 9, 16)
 
     def bad(tag, count=16, early=None, late=None):
@@ -173,8 +238,10 @@ def run_framing(rng):
 
 
 def run_config(rng):
-    pairs = [RESET_PAIR, (16, u_reg(24.0)), (16, u_reg(31.25)), (16, u_reg(20.0)), (256, u_reg(40.0))]
+    pairs = [RESET_PAIR, (64, u_reg(24.0)), (64, u_reg(31.25)), (64, u_reg(20.0)), (256, u_reg(40.0))]
     slices = normal_slices(rng, [16, 16, 12, 16], 0x60)
+    # slice 1 always runs on pair 1
+    slices[1] = tiny_term_slice(*pairs[1], 0x61)
     return pairs, slices
 
 
@@ -199,8 +266,9 @@ def run_extreme(rng):
     return pairs, slices
 
 
-def run_reset(rng, first_tag, count):
-    pairs = [RESET_PAIR, (16, u_reg(24.0)), (16, u_reg(28.0))]
+def run_reset(rng, first_tag, count, grid):
+    # the testbench changes only U between pairs 1 and 2
+    pairs = [RESET_PAIR, (grid, u_reg(24.0)), (grid, u_reg(28.0))]
     counts = [rng.choice([4, 8, 12, 16, 16, 16]) for _ in range(count)]
     return pairs, normal_slices(rng, counts, first_tag)
 
@@ -211,9 +279,9 @@ RUNS = {
     "framing": run_framing,
     "config": run_config,
     "extreme": run_extreme,
-    "reset_core": lambda rng: run_reset(rng, 0xB0, 24),
-    "reset_fabric": lambda rng: run_reset(rng, 0xE0, 16),
-    "reset_both": lambda rng: run_reset(rng, 0x00, 24),
+    "reset_core": lambda rng: run_reset(rng, 0xB0, 24, 16),
+    "reset_fabric": lambda rng: run_reset(rng, 0xE0, 16, 80),
+    "reset_both": lambda rng: run_reset(rng, 0x00, 24, 16),
 }
 
 # pairs that a slice can meet; the others are not computed
