@@ -83,7 +83,8 @@ early: early-tile early-top
 early-tile: place-tile
 	$(SIGNOFF) run signoff/cfp_tile.toml --early build/cfp_tile/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/cfp_tile.early
 
-early-top: synth-top
+# the top's sign-off reads the tile's timing views at every corner
+early-top: synth-top views-tile
 	$(SIGNOFF) run signoff/cfp_top.toml --early build/cfp_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.early
 
 signoff-tile:
