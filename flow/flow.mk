@@ -76,10 +76,43 @@ $(TILE_BUILD)/placed.def: $(TILE_LAYOUT_INPUTS)
 	$(call layout_script,flow/common/placed_report.tcl,$(TILE_BUILD)/placed_report.log)
 	$(call layout_script,flow/common/write_def.tcl,$(TILE_BUILD)/placed_def.log)
 
-# Views of the placed tile for the top: the abstract, and a timing model for each corner, each written in
+# Clock tree, routing and GDS. Each stage's database stays in the flow's results folder, and a stage
+# whose own scripts changed is removed with every later one, so that the flow restarts from it.
+TILE_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TILE_ROUTE_HOOKS = flow/cfp_tile/config.mk
+stage_files = $(foreach folder,results logs reports,$(wildcard $(addprefix $(1)/$(folder)/asap7/$(2)/base/,$(3))))
+
+.PHONY: cts-tile route-tile final-tile
+cts-tile: $(TILE_BUILD)/cts.done
+route-tile: $(TILE_BUILD)/route.done
+final-tile: $(TILE_BUILD)/final.def
+
+$(TILE_BUILD)/cts.done: $(TILE_BUILD)/placed.def $(TILE_CTS_HOOKS)
+	rm -f $(call stage_files,$(TILE_WORK),cfp_tile,4_* 5_* 6_* route.guide)
+	$(call layout,flow/cfp_tile/config.mk,$(TILE_WORK),$(TILE_SKIP_SYNTH) cts)
+	touch $@
+
+$(TILE_BUILD)/route.done: $(TILE_BUILD)/cts.done $(TILE_ROUTE_HOOKS)
+	rm -f $(call stage_files,$(TILE_WORK),cfp_tile,5_* 6_* route.guide)
+	$(call layout,flow/cfp_tile/config.mk,$(TILE_WORK),$(TILE_SKIP_SYNTH) route)
+	touch $@
+
+# The final stage drops the routing obstructions, so the abstract is written from the filled database,
+# which still holds the reserved bands.
+$(TILE_BUILD)/final.def: export DEF_ODB = $(TILE_RESULTS)/6_1_fill.odb
+$(TILE_BUILD)/final.def: export DEF_FILE = $(TILE_BUILD)/routed.def
+$(TILE_BUILD)/final.def: $(TILE_BUILD)/route.done
+	rm -f $(call stage_files,$(TILE_WORK),cfp_tile,6_*)
+	$(call layout,flow/cfp_tile/config.mk,$(TILE_WORK),$(TILE_SKIP_SYNTH) finish gds)
+	$(call layout_script,flow/common/write_def.tcl,$(TILE_BUILD)/routed_def.log)
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
+	cp $(TILE_RESULTS)/6_final.def $@
+
+# Views of the routed tile for the top: the abstract, and a timing model for each corner, each written in
 # a session of its own from an SDC without the driving cell, which would count into every arc.
 TILE_VIEWS = $(TILE_BUILD)/views
-TILE_VIEW_DEF ?= $(TILE_BUILD)/placed.def
+TILE_VIEW_DEF ?= $(TILE_BUILD)/final.def
+TILE_VIEW_SPEF ?= $(TILE_RESULTS)/6_final.spef
 
 views-tile: $(TILE_VIEWS)/cfp_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/cfp_tile_$(corner).lib)
 
@@ -88,7 +121,7 @@ $(TILE_VIEWS)/views.sdc: constraints/cfp_tile.func.sdc
 	grep -v set_driving_cell $< > $@
 
 $(TILE_VIEWS)/cfp_tile.lef: export ABSTRACT_LEFS = $(ASAP7_LEFS)
-$(TILE_VIEWS)/cfp_tile.lef: export ABSTRACT_DEF = $(TILE_VIEW_DEF)
+$(TILE_VIEWS)/cfp_tile.lef: export ABSTRACT_DEF = $(TILE_BUILD)/routed.def
 $(TILE_VIEWS)/cfp_tile.lef: export ABSTRACT_FILE = $@
 $(TILE_VIEWS)/cfp_tile.lef: $(TILE_VIEW_DEF) flow/cfp_tile/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
@@ -97,7 +130,7 @@ $(TILE_VIEWS)/cfp_tile.lef: $(TILE_VIEW_DEF) flow/cfp_tile/abstract.tcl
 $(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_LEFS = $(ASAP7_LEFS)
 $(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_DEF = $(TILE_VIEW_DEF)
 $(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_SDC = $(TILE_VIEWS)/views.sdc
-$(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_RC = $(ASAP7_DIR)/setRC.tcl
+$(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_SPEF = $(TILE_VIEW_SPEF)
 $(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_FILE = $@
 $(TILE_VIEWS)/cfp_tile_%.lib: export VIEWS_LIBRARY = cfp_tile_$*
 $(TILE_VIEWS)/cfp_tile_ss.lib: export VIEWS_LIBS = $(call asap7_libs,SS)
@@ -183,6 +216,30 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v
 	$(call layout_script,scripts/check_floorplan.tcl,$(TOP_BUILD)/floorplan_check.log)
 	$(call layout_script,flow/common/placed_report.tcl,$(TOP_BUILD)/placed_report.log)
 	$(call layout_script,flow/common/write_def.tcl,$(TOP_BUILD)/placed_def.log)
+
+TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_ROUTE_HOOKS = flow/cfp_top/config.mk flow/common/layer_rc.tcl
+
+.PHONY: cts-top route-top final-top
+cts-top: $(TOP_BUILD)/cts.done
+route-top: $(TOP_BUILD)/route.done
+final-top: $(TOP_BUILD)/final.def
+
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/placed.def $(TOP_CTS_HOOKS)
+	rm -f $(call stage_files,$(TOP_WORK),cfp_top,4_* 5_* 6_* route.guide)
+	$(call layout,flow/cfp_top/config.mk,$(TOP_WORK),$(TOP_SKIP_SYNTH) cts)
+	touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/cts.done $(TOP_ROUTE_HOOKS)
+	rm -f $(call stage_files,$(TOP_WORK),cfp_top,5_* 6_* route.guide)
+	$(call layout,flow/cfp_top/config.mk,$(TOP_WORK),$(TOP_SKIP_SYNTH) route)
+	touch $@
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.done $(TILE_BUILD)/final.gds
+	rm -f $(call stage_files,$(TOP_WORK),cfp_top,6_*)
+	$(call layout,flow/cfp_top/config.mk,$(TOP_WORK),$(TOP_SKIP_SYNTH) finish gds)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.def $@
 
 # placed top, the registers of the spine's units coloured (the top is synthesized flat, so its gates
 # carry no unit's name)

@@ -36,7 +36,8 @@ proc layer_pitch {name} {
   return [[$tech findLayer $name] getPitch]
 }
 
-# signal pin windows by layer, each pin grown by one track pitch
+# Signal pin windows by layer, on the pin's layer and the one below. Each pin is grown by three track
+# pitches: with one, the router found no access point on the M5 pins.
 set windows {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -48,8 +49,10 @@ foreach bterm [$block getBTerms] {
       if {[$box yMin] > [$die yMin]} {
         utl::error FLW 961 "pin [$bterm getName] is off the south edge, which the abstract's windows assume"
       }
-      set grow [layer_pitch $layer]
-      dict lappend windows $layer [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+      set grow [expr {3 * [layer_pitch $layer]}]
+      set window [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+      dict lappend windows $layer $window
+      dict lappend windows [[[[$box getTechLayer] getLowerLayer] getLowerLayer] getName] $window
     }
   }
 }

@@ -38,3 +38,16 @@ export SCAN_CHAINS = clk_core {0 1 2 3}
 # left the bands just under a third of the tracks.
 export RESERVED_PERIOD_ROWS = 48
 export RESERVED_BAND_ROWS = 17
+
+# clock tree: the SDC is read again once the tree is built, and timing is repaired after that, at both corners
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export LAYOUT_SDC = $(PROJECT_ROOT)/flow/cfp_tile/flow.sdc
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+
+# routing: antennas are repaired after global and after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -44,3 +44,21 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cfp_top/scan_chains.tcl
 
 # scan: a clk_core chain through each tile, and one clk_fabric chain
 export SCAN_CHAINS = clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} clk_fabric {16}
+
+# clock tree: the tiles' clock pins carry their insertion delay from the tile's views, which the tree
+# balances against. The SDC is read again once the tree is built, and timing is repaired after that.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export LAYOUT_SDC = $(PROJECT_ROOT)/flow/cfp_top/flow.sdc
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+
+# routing: antennas are repaired after global and after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# final: the tiles' layout joins the GDS, and M8 and M9 get a resistance for the supply analysis
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/cfp_tile/final.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/layer_rc.tcl
