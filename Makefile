@@ -96,3 +96,99 @@ signoff-top: signoff-tile
 signoff: signoff-top
 
 handoff: views-tile
+
+# scan shift through every chain of the gate-level netlists, against each chain's traced length and polarity
+SCAN = build/scan
+SCAN_TILE_NETLIST ?= $(SCAN)/cfp_tile_place.v
+SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP_RESULTS)/6_final.v),$(TOP_RESULTS)/6_final.v,$(SCAN)/cfp_top_place.v)
+SCAN_TILE_OUT ?= $(SCAN)/tile
+SCAN_TOP_OUT ?= $(SCAN)/top
+SCAN_SCRIPTS = scripts/scan_shift.py scripts/gate_netlist.py
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-tile-bad
+
+$(SCAN)/cfp_tile_place.v: export NETLIST_ODB = $(TILE_RESULTS)/3_place.odb
+$(SCAN)/cfp_tile_place.v: export NETLIST_FILE = $@
+$(SCAN)/cfp_tile_place.v: $(TILE_RESULTS)/3_place.odb scripts/write_netlist.tcl
+	mkdir -p $(SCAN)
+	$(call layout_script,scripts/write_netlist.tcl,$(SCAN)/cfp_tile_place.log)
+
+$(SCAN)/cfp_top_place.v: export NETLIST_ODB = $(TOP_RESULTS)/3_place.odb
+$(SCAN)/cfp_top_place.v: export NETLIST_FILE = $@
+$(SCAN)/cfp_top_place.v: $(TOP_RESULTS)/3_place.odb scripts/write_netlist.tcl
+	mkdir -p $(SCAN)
+	$(call layout_script,scripts/write_netlist.tcl,$(SCAN)/cfp_top_place.log)
+
+# $(call scan_shift,top,netlist,block netlists,work folder,ports)
+define scan_shift
+	$(PYTHON) scripts/scan_shift.py prepare --top $(1) --netlist $(2) $(foreach block,$(3),--block $(block)) \
+	  --platform $(ASAP7_DIR) --seed $(SEED) --out $(4) $(5)
+	$(call simulate_cells,$(4)/files.f,scan_shift_tb,$(SEED)) > $(4)/sim.log 2>&1; \
+	  $(PYTHON) scripts/scan_shift.py report --out $(4) --status $$?
+endef
+
+scan-shift-tile: $(SCAN_TILE_NETLIST) $(SCAN_SCRIPTS)
+	$(call scan_shift,cfp_tile,$(SCAN_TILE_NETLIST),,$(SCAN_TILE_OUT),--clock clk_core --hold scan_en=1 --hold rst_n=1)
+
+# both clocks run in phase, as the tester drives them in shift
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_SCRIPTS)
+	$(call scan_shift,cfp_top,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST),$(SCAN_TOP_OUT),--clock clk_core \
+	  --clock clk_fabric --hold scan_en=1 --hold test_mode=1 --hold rst_core_n=1 --hold rst_fabric_n=1)
+
+# Two bad copies of the tile netlist, which the check must fail: a flop of chain 1 with its scan enable tied
+# low, which only the simulation sees, and one with its scan input cut, which the trace sees.
+scan-shift-tile-bad: $(SCAN_TILE_NETLIST) $(SCAN_SCRIPTS)
+	mkdir -p $(SCAN)/bad
+	for kind in enable cut; do \
+	  $(PYTHON) scripts/scan_shift.py mutate --top cfp_tile --netlist $(SCAN_TILE_NETLIST) --platform $(ASAP7_DIR) \
+	    --chain 1 --position 1000 --kind $$kind --output $(SCAN)/bad/cfp_tile_$$kind.v || exit 1; \
+	  if $(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_NETLIST=$(SCAN)/bad/cfp_tile_$$kind.v \
+	    SCAN_TILE_OUT=$(SCAN)/bad/$$kind; then echo "scan shift passed a bad netlist ($$kind)"; exit 1; fi; \
+	done
+	@echo "scan shift failed both bad netlists, as it must"
+
+# four-state reset: every register starts unknown, the resets last their minimum length with the clocks
+# running, and no control output may be unknown from the release on
+FOURSTATE = build/fourstate
+FOURSTATE_TOP_RTL ?= $(TOP_RTL)
+FOURSTATE_TILE_RTL ?= $(TILE_RTL)
+FOURSTATE_TILE_NETLIST ?= $(SCAN_TILE_NETLIST)
+FOURSTATE_OUT ?= $(FOURSTATE)
+FOURSTATE_SCRIPTS = scripts/four_state_reset.py scripts/gate_netlist.py
+
+# minimum reset lengths and control outputs of the Interface, and the tile's own valid
+FOURSTATE_TOP_PORTS = --clock clk_core=0.9375 --clock clk_fabric=2.5@0.3 --reset rst_core_n --reset rst_fabric_n \
+  --reset-cycles clk_core=24 --reset-cycles clk_fabric=8 --hold ahb_hready=1 --control slice_ready \
+  --control price_valid --control ahb_hreadyout --control ahb_hresp --data price_data=price_valid
+FOURSTATE_TILE_PORTS = --clock clk_core=0.9375 --reset rst_n --reset-cycles clk_core=24 --hold psum_ready=1 \
+  --hold tile_index=5 --control psum_valid --data psum_data=psum_valid --data psum_strike=psum_valid
+
+.PHONY: four-state four-state-top four-state-tile four-state-tile-netlist four-state-bad
+
+# $(call four_state,top,work folder,sources and ports)
+define four_state
+	$(PYTHON) scripts/four_state_reset.py prepare --top $(1) --platform $(ASAP7_DIR) --out $(2) $(3)
+	$(call simulate_cells,$(2)/files.f,four_state_tb,$(SEED)) > $(2)/sim.log 2>&1; \
+	  $(PYTHON) scripts/four_state_reset.py report --out $(2) --status $$?
+endef
+
+four-state: four-state-top four-state-tile four-state-tile-netlist
+
+four-state-top: $(FOURSTATE_SCRIPTS)
+	$(call four_state,cfp_top,$(FOURSTATE_OUT)/top,$(FOURSTATE_TOP_RTL) $(FOURSTATE_TOP_PORTS))
+
+four-state-tile: $(FOURSTATE_SCRIPTS)
+	$(call four_state,cfp_tile,$(FOURSTATE_OUT)/tile,$(FOURSTATE_TILE_RTL) $(FOURSTATE_TILE_PORTS))
+
+four-state-tile-netlist: $(FOURSTATE_TILE_NETLIST) $(FOURSTATE_SCRIPTS)
+	$(call four_state,cfp_tile,$(FOURSTATE_OUT)/tile_netlist,--netlist $(FOURSTATE_TILE_NETLIST) $(FOURSTATE_TILE_PORTS))
+
+# a copy of the egress whose price_valid register has lost its reset, which the check must fail
+four-state-bad:
+	mkdir -p $(FOURSTATE)/bad
+	sed "/output_valid_q <= 1'b0;/d" rtl/cfp_egress.sv > $(FOURSTATE)/bad/cfp_egress.sv
+	! cmp -s rtl/cfp_egress.sv $(FOURSTATE)/bad/cfp_egress.sv
+	if $(MAKE) --no-print-directory four-state-top FOURSTATE_OUT=$(FOURSTATE)/bad \
+	  FOURSTATE_TOP_RTL="$(subst rtl/cfp_egress.sv,$(FOURSTATE)/bad/cfp_egress.sv,$(TOP_RTL))"; then \
+	  echo "four-state passed an egress without its reset"; exit 1; fi
+	@echo "four-state failed the egress without its reset, as it must"
