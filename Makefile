@@ -192,3 +192,140 @@ four-state-bad:
 	  FOURSTATE_TOP_RTL="$(subst rtl/cfp_egress.sv,$(FOURSTATE)/bad/cfp_egress.sv,$(TOP_RTL))"; then \
 	  echo "four-state passed an egress without its reset"; exit 1; fi
 	@echo "four-state failed the egress without its reset, as it must"
+
+# Checks of the routed layouts that the sign-off command does not make: flat timing across the hierarchy,
+# static IR drop per rail, and the layout targets. Each session writes its report before it fails, and a
+# recipe of several sessions runs them all before it fails.
+CHECK_CORNERS = SS TT FF
+TILE_FINAL = $(TILE_RESULTS)/6_final
+TOP_FINAL = $(TOP_RESULTS)/6_final
+tile_view = $(TILE_VIEWS)/cfp_tile_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1)))).lib
+export NUM_CORES
+
+.PHONY: flat-timing flat-timing-tile ir-drop-tile ir-drop-top layout-targets-tile layout-targets-top
+
+# Flat timing: both netlists, the top's SPEF and each tile's SPEF under its instance name, one session for
+# each corner and mode. The platform has one set of extraction rules, so one SPEF serves every corner.
+FLAT = build/flat
+FLAT_MODES = func shift
+FLAT_TILE_SPEF ?= $(TILE_FINAL).spef
+FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
+
+# $(call flat_timing,level,folder)
+define flat_timing
+	mkdir -p $(2)
+	rm -f $(2)/flat_timing.rpt
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(FLAT_MODES),FLAT_CORNER=$(corner) FLAT_MODE=$(mode) \
+	  FLAT_LIBS="$(call asap7_libs,$(corner))" FLAT_SDC=constraints/$(1).$(mode).sdc FLAT_PATHS=$(2)/$(corner)_$(mode).rpt \
+	  $(call layout_script,scripts/flat_timing.tcl,$(2)/$(corner)_$(mode).log) || status=1;)) \
+	cat $(2)/flat_timing.rpt; \
+	test $$(grep -c -E '^(SS|TT|FF) ' $(2)/flat_timing.rpt) -eq $(words $(foreach corner,$(CHECK_CORNERS),$(FLAT_MODES))) || status=1; \
+	exit $$status
+endef
+
+flat-timing: export FLAT_NETLISTS = $(TOP_FINAL).v $(TILE_FINAL).v
+flat-timing: export FLAT_TOP = cfp_top
+flat-timing: export FLAT_SPEF = $(FLAT_TOP_SPEF)
+flat-timing: export FLAT_BLOCK = cfp_tile
+flat-timing: export FLAT_BLOCK_SPEF = $(FLAT_TILE_SPEF)
+flat-timing: export FLAT_TABLE = $(FLAT)/flat_timing.rpt
+flat-timing:
+	$(call flat_timing,cfp_top,$(FLAT))
+
+# the tile by itself, where the boundary is its ports
+flat-timing-tile: export FLAT_NETLISTS = $(TILE_FINAL).v
+flat-timing-tile: export FLAT_TOP = cfp_tile
+flat-timing-tile: export FLAT_SPEF = $(FLAT_TILE_SPEF)
+flat-timing-tile: export FLAT_TABLE = $(FLAT)/cfp_tile/flat_timing.rpt
+flat-timing-tile:
+	$(call flat_timing,cfp_tile,$(FLAT)/cfp_tile)
+
+# Static IR drop at SS. The bench writes no activity file, so every net but the clocks toggles IR_ACTIVITY
+# times a clock cycle. The tile is fed where the top's M7 straps (5.4 um apart for each rail) cross its M6
+# supply pins. No bump pitch is specified: each rail is taken to have a 16 um bump every 50 um, on its M9
+# straps, and the top's figure holds only for a bump map at least that dense.
+IR = build/ir
+export IR_VOLTAGE = 0.63
+export IR_ACTIVITY ?= 0.2
+IR_TILE_SOURCES ?= pins M6 5.4
+IR_TOP_SOURCES ?= bumps M9 50 16
+
+ir-drop-tile: export IR_LIBS = $(call asap7_libs,SS)
+ir-drop-tile: export IR_ODB = $(TILE_FINAL).odb
+ir-drop-tile: export IR_SDC = constraints/cfp_tile.func.sdc
+ir-drop-tile: export IR_SPEF = $(TILE_FINAL).spef
+ir-drop-tile: export IR_SOURCES = $(IR_TILE_SOURCES)
+ir-drop-tile: export IR_LIMIT_PCT = 1.0
+ir-drop-tile: export IR_REPORT = $(IR)/cfp_tile.rpt
+ir-drop-tile: export IR_WORK = $(IR)/cfp_tile
+ir-drop-tile: export IR_POWER_OUT = $(IR)/cfp_tile.power_w
+ir-drop-tile:
+	mkdir -p $(IR)/cfp_tile
+	$(call layout_script,scripts/ir_drop.tcl,$(IR)/cfp_tile.log)
+	cat $(IR)/cfp_tile.rpt
+
+# Each tile draws the power that ir-drop-tile found, and the two levels' drops share 3%. The tile's run is
+# no prerequisite, because it would inherit the variables below.
+ir-drop-top: export IR_LIBS = $(call asap7_libs,SS) $(call tile_view,SS)
+ir-drop-top: export IR_ODB = $(TOP_FINAL).odb
+ir-drop-top: export IR_SDC = constraints/cfp_top.func.sdc
+ir-drop-top: export IR_SPEF = $(TOP_FINAL).spef
+ir-drop-top: export IR_SOURCES = $(IR_TOP_SOURCES)
+ir-drop-top: export IR_LIMIT_PCT = 2.0
+ir-drop-top: export IR_BLOCK = cfp_tile
+ir-drop-top: export IR_BLOCK_POWER = $(IR)/cfp_tile.power_w
+ir-drop-top: export IR_BLOCK_REPORT = $(IR)/cfp_tile.rpt
+ir-drop-top: export IR_TOTAL_LIMIT_PCT = 3.0
+ir-drop-top: export IR_REPORT = $(IR)/cfp_top.rpt
+ir-drop-top: export IR_WORK = $(IR)/cfp_top
+ir-drop-top:
+	mkdir -p $(IR)/cfp_top
+	$(call layout_script,scripts/ir_drop.tcl,$(IR)/cfp_top.log)
+	cat $(IR)/cfp_top.rpt
+
+# Layout targets of the routed databases: the floorplan check again, then SLVT share, reserved bands and
+# bit slices, then the clock trees at each corner in a session of their own.
+TARGETS = build/targets
+
+# $(call layout_targets,level,timing libraries of a corner)
+define layout_targets
+	mkdir -p $(TARGETS)
+	@status=0; \
+	CHECK_REPORT=$(TARGETS)/$(1)_floorplan.rpt $(call layout_script,scripts/check_floorplan.tcl,$(TARGETS)/$(1)_floorplan.log) || status=1; \
+	TARGETS_PART=layout TARGETS_REPORT=$(TARGETS)/$(1)_layout.rpt \
+	  $(call layout_script,scripts/layout_targets.tcl,$(TARGETS)/$(1)_layout.log) || status=1; \
+	$(foreach corner,$(CHECK_CORNERS),TARGETS_PART=clocks TARGETS_CORNER=$(corner) TARGETS_LIBS="$(call $(2),$(corner))" \
+	  TARGETS_REPORT=$(TARGETS)/$(1)_clocks_$(corner).rpt \
+	  $(call layout_script,scripts/layout_targets.tcl,$(TARGETS)/$(1)_clocks_$(corner).log) || status=1;) \
+	cat $(TARGETS)/$(1)_floorplan.rpt $(TARGETS)/$(1)_layout.rpt $(foreach corner,$(CHECK_CORNERS),$(TARGETS)/$(1)_clocks_$(corner).rpt); \
+	exit $$status
+endef
+tile_timing_libs = $(call asap7_libs,$(1))
+top_timing_libs = $(call asap7_libs,$(1)) $(call tile_view,$(1))
+
+layout-targets-tile: export CHECK_ODB = $(TILE_FINAL).odb
+layout-targets-tile: export CHECK_TARGETS = flow/cfp_tile/targets.tcl
+layout-targets-tile: export CHECK_FLOW_CONFIG = flow/cfp_tile/config.mk
+layout-targets-tile: export CHECK_SITES = $(TILE_RESULTS)/bitslice_sites.tsv
+layout-targets-tile: export TARGETS_ODB = $(TILE_FINAL).odb
+layout-targets-tile: export TARGETS_LEVEL = flow/cfp_tile/targets.tcl
+layout-targets-tile: export TARGETS_SLVT_PCT = 35
+layout-targets-tile: export TARGETS_BAND_LAYER = M6
+layout-targets-tile: export TARGETS_SITES = $(TILE_RESULTS)/bitslice_sites.tsv
+layout-targets-tile: export TARGETS_BITSLICE_REPORT = $(TARGETS)/cfp_tile_bitslice_route.rpt
+layout-targets-tile: export TARGETS_SDC = constraints/cfp_tile.func.sdc
+layout-targets-tile: export TARGETS_SPEF = $(TILE_FINAL).spef
+layout-targets-tile:
+	$(call layout_targets,cfp_tile,tile_timing_libs)
+
+layout-targets-top: export CHECK_ODB = $(TOP_FINAL).odb
+layout-targets-top: export CHECK_TARGETS = flow/cfp_top/targets.tcl
+layout-targets-top: export CHECK_FLOW_CONFIG = flow/cfp_top/config.mk
+layout-targets-top: export TARGETS_ODB = $(TOP_FINAL).odb
+layout-targets-top: export TARGETS_LEVEL = flow/cfp_top/targets.tcl
+layout-targets-top: export TARGETS_SLVT_PCT = 35
+layout-targets-top: export TARGETS_SDC = constraints/cfp_top.func.sdc
+layout-targets-top: export TARGETS_SPEF = $(TOP_FINAL).spef
+layout-targets-top:
+	$(call layout_targets,cfp_top,top_timing_libs)
