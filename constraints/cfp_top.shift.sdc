@@ -43,6 +43,43 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
+# Crossings between the clocks keep their functional bounds. The clocks run in phase here, but their trees
+# differ by most of a core cycle, so a crossing timed as one clock's path would miss hold that the
+# synchronizers make harmless.
+
+# Request, acknowledge and status levels of the configuration handshake. A core cycle keeps the
+# synchronizer's settling time as analysed.
+set_max_delay 937.5 -ignore_clock_latency -from [get_cells u_cfg_cdc.request_q*] -to [get_cells u_cfg_cdc.u_request_sync.sync_q1*]
+set_false_path -hold -from [get_cells u_cfg_cdc.request_q*] -to [get_cells u_cfg_cdc.u_request_sync.sync_q1*]
+# the acknowledge, the core's valid flag and busy share one synchronizer in clk_fabric
+set_max_delay 937.5 -ignore_clock_latency -from [get_cells {u_cfg_cdc.ack_q* u_cfg_cdc.config_valid_q* u_slice_ctrl.busy_q*}] -to [get_cells u_cfg_cdc.u_status_sync.sync_q1*]
+set_false_path -hold -from [get_cells {u_cfg_cdc.ack_q* u_cfg_cdc.config_valid_q* u_slice_ctrl.busy_q*}] -to [get_cells u_cfg_cdc.u_status_sync.sync_q1*]
+
+# The grid pair is held from one fabric cycle before the request until the acknowledge has fallen, and
+# the core loads it on the synchronized request. A core cycle of bound leaves that fabric cycle spare.
+set_max_delay 937.5 -ignore_clock_latency -from [get_cells {u_cfg_cdc.held_n_q* u_cfg_cdc.held_u_q*}] -to [get_cells {u_cfg_cdc.grid_n_q* u_cfg_cdc.trunc_u_q*}]
+set_false_path -hold -from [get_cells {u_cfg_cdc.held_n_q* u_cfg_cdc.held_u_q*}] -to [get_cells {u_cfg_cdc.grid_n_q* u_cfg_cdc.trunc_u_q*}]
+
+# Error flags cross by a four-phase handshake. The flags are held from the request until the acknowledge
+# returns, and the fabric loads them on its synchronized request, so they share the request's bound.
+set_max_delay 937.5 -ignore_clock_latency -from [get_cells u_cfg_cdc.error_request_q*] -to [get_cells u_cfg_cdc.u_error_request_sync.sync_q1*]
+set_false_path -hold -from [get_cells u_cfg_cdc.error_request_q*] -to [get_cells u_cfg_cdc.u_error_request_sync.sync_q1*]
+# held flags, loaded by the fabric on the synchronized request
+set_max_delay 937.5 -ignore_clock_latency -from [get_cells u_cfg_cdc.error_hold_q*] -to [get_cells u_cfg_cdc.error_set_q*]
+set_false_path -hold -from [get_cells u_cfg_cdc.error_hold_q*] -to [get_cells u_cfg_cdc.error_set_q*]
+# acknowledge back to the core
+set_max_delay 937.5 -ignore_clock_latency -from [get_cells u_cfg_cdc.error_ack_q*] -to [get_cells u_cfg_cdc.u_error_ack_sync.sync_q1*]
+set_false_path -hold -from [get_cells u_cfg_cdc.error_ack_q*] -to [get_cells u_cfg_cdc.u_error_ack_sync.sync_q1*]
+
+# The slice and price counters cross in Gray code and change at most once a core cycle. Their skew must
+# stay under a core cycle, or the fabric could sample two changed bits.
+set_max_delay 937.5 -ignore_clock_latency -from [get_cells {u_cfg_cdc.slice_gray_q* u_cfg_cdc.price_gray_q*}] -to [get_cells u_cfg_cdc.u_count_sync.sync_q1*]
+set_false_path -hold -from [get_cells {u_cfg_cdc.slice_gray_q* u_cfg_cdc.price_gray_q*}] -to [get_cells u_cfg_cdc.u_count_sync.sync_q1*]
+
+# A reset that reaches an output through the bypass of its synchronizer has the output's budget on top of
+# the reset's own bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}] -to [all_outputs]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
