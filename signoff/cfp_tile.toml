@@ -37,3 +37,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement. The RTL ties scan_out low."
+
+[[allow]]
+what = "unread_input"
+names = ["bcast_data[49]", "bcast_data[50]", "bcast_data[51]", "bcast_data[52]", "bcast_data[53]", "bcast_data[54]", "bcast_data[55]", "bcast_data[56]", "bcast_data[57]", "bcast_data[58]", "bcast_data[59]", "bcast_data[60]", "bcast_data[61]", "bcast_data[62]", "bcast_data[63]"]
+reason = "bits 63 to 49 of the broadcast word are zero (Specification, Broadcast word), and the tile reads only bits 48 to 0"
