@@ -13,7 +13,7 @@ TILE_WORK = $(TILE_BUILD)/orfs
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cfp_tile/base
 TILE_RTL ?= $(call design_files,designs/cfp_tile.json)
 
-.PHONY: synth-tile floorplan-tile place-tile views-tile picture-tile
+.PHONY: synth-tile floorplan-tile place-tile views-tile picture-tile picture-tile-routed
 
 synth-tile: $(TILE_BUILD)/synth.v
 
@@ -43,7 +43,8 @@ $(TILE_BUILD)/outline.mk: $(TILE_BUILD)/synth.v flow/common/outline.tcl
 TILE_STAGES = $(foreach folder,results logs reports objects,$(TILE_WORK)/$(folder)/asap7/cfp_tile/base)
 
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_BUILD)/synth.v $(TILE_BUILD)/outline.mk constraints/cfp_tile.func.sdc \
-  $(wildcard flow/cfp_tile/*) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+  $(wildcard flow/cfp_tile/*) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+  flow/common/scan_out_buffers.tcl
 	rm -rf $(TILE_STAGES)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_BUILD)/synth.v $@
@@ -150,6 +151,17 @@ $(TILE_BUILD)/tile_placed.png: $(TILE_BUILD)/placed.def flow/common/picture.py
 	$(KLAYOUT) -zz -r flow/common/picture.py -rd def=$< -rd lefs="$(ASAP7_LEFS)" -rd out=$@ \
 	  -rd groups="$(TILE_UNITS)" -rd width=800 > $(TILE_BUILD)/picture.log 2>&1 || (tail -20 $(TILE_BUILD)/picture.log; exit 1)
 
+# routed tile, M3 to M6
+ASAP7_LAYER_PROPERTIES = $(ASAP7_DIR)/KLayout/asap7.lyp
+ROUTED_LAYERS = 30/0:9ecae1 40/0:74c476 50/0:fd8d3c 60/0:cb181d 70/0:6a51a3 80/0:525252 90/0:252525
+
+picture-tile-routed: $(TILE_BUILD)/tile_routed.png
+
+$(TILE_BUILD)/tile_routed.png: $(TILE_BUILD)/final.def flow/common/layout_picture.py
+	$(KLAYOUT) -zz -r flow/common/layout_picture.py -rd gds=$(TILE_BUILD)/final.gds -rd layers=$(ASAP7_LAYER_PROPERTIES) \
+	  -rd out=$@ -rd show="$(wordlist 1,4,$(ROUTED_LAYERS))" -rd width=800 > $(TILE_BUILD)/picture_routed.log 2>&1 \
+	  || (tail -20 $(TILE_BUILD)/picture_routed.log; exit 1)
+
 # top
 
 include flow/cfp_top/floorplan.mk
@@ -160,7 +172,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/cfp_top/base
 TOP_RTL ?= $(call design_files,designs/cfp_top.json)
 TILE_VIEW_FILES = $(TILE_VIEWS)/cfp_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/cfp_tile_$(corner).lib)
 
-.PHONY: synth-top floorplan-top place-top picture-top
+.PHONY: synth-top floorplan-top place-top picture-top picture-top-routed
 
 synth-top: $(TOP_BUILD)/synth.v
 
@@ -186,7 +198,8 @@ $(TOP_BUILD)/outline.mk: $(TOP_BUILD)/synth.v $(TILE_VIEWS)/cfp_tile.lef flow/cf
 TOP_STAGES = $(foreach folder,results logs reports objects,$(TOP_WORK)/$(folder)/asap7/cfp_top/base)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk $(TILE_VIEW_FILES) constraints/cfp_top.func.sdc \
-  $(wildcard flow/cfp_top/*) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+  $(wildcard flow/cfp_top/*) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+  flow/common/scan_out_buffers.tcl
 	rm -rf $(TOP_STAGES)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth.v $@
@@ -251,5 +264,13 @@ picture-top: $(TOP_BUILD)/top_placed.png
 $(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/placed.def flow/common/picture.py
 	$(KLAYOUT) -zz -r flow/common/picture.py -rd def=$< -rd lefs="$(ASAP7_LEFS) $(TILE_VIEWS)/cfp_tile.lef" -rd out=$@ \
 	  -rd groups="$(TOP_UNITS)" -rd macros=cfp_tile -rd width=1600 > $(TOP_BUILD)/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
+
+# routed top, M4 to M9
+picture-top-routed: $(TOP_BUILD)/top_routed.png
+
+$(TOP_BUILD)/top_routed.png: $(TOP_BUILD)/final.def flow/common/layout_picture.py
+	$(KLAYOUT) -zz -r flow/common/layout_picture.py -rd gds=$(TOP_BUILD)/final.gds -rd layers=$(ASAP7_LAYER_PROPERTIES) \
+	  -rd out=$@ -rd show="$(wordlist 2,7,$(ROUTED_LAYERS))" -rd width=1600 > $(TOP_BUILD)/picture_routed.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/picture_routed.log; exit 1)
 
 .DEFAULT_GOAL := $(flow_default_goal)

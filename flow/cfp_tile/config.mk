@@ -27,11 +27,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cfp_tile/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/cfp_tile/post_place.tcl
 
 # scan
 export SCAN_CHAINS = clk_core {0 1 2 3}
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # reserved M6 bands: one band of RESERVED_BAND_ROWS rows in every RESERVED_PERIOD_ROWS rows. Seventeen
 # rows of 48 rather than sixteen, because the last period is cut short by the core edge and sixteen then
@@ -42,6 +43,10 @@ export RESERVED_BAND_ROWS = 17
 # clock tree: the SDC is read again once the tree is built, and timing is repaired after that, at both corners
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock buffers in SLVT: in RVT, the tile's tree took 342 to 364 ps at SS, and the top's, balanced
+# against it, 866 to 891 ps, whose 10% of variation the port budgets pay.
+export CTS_ARGS = -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export LAYOUT_SDC = $(PROJECT_ROOT)/flow/cfp_tile/flow.sdc
 export HOLD_SLACK_MARGIN = 10

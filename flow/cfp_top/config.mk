@@ -44,11 +44,16 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cfp_top/scan_chains.tcl
 
 # scan: a clk_core chain through each tile, and one clk_fabric chain
 export SCAN_CHAINS = clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} clk_fabric {16}
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree: the tiles' clock pins carry their insertion delay from the tile's views, which the tree
 # balances against. The SDC is read again once the tree is built, and timing is repaired after that.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock buffers in SLVT: in RVT, the tile's tree took 342 to 364 ps at SS, and the top's, balanced
+# against it, 866 to 891 ps, whose 10% of variation the port budgets pay.
+export CTS_ARGS = -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export LAYOUT_SDC = $(PROJECT_ROOT)/flow/cfp_top/flow.sdc
 export HOLD_SLACK_MARGIN = 10

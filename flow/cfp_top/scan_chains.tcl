@@ -51,3 +51,5 @@ foreach bterm [$block getBTerms] {
   $bterm connect $moved_out
   utl::info FLW 981 "[$bterm getName]: [$moved getName] moved to the end of the chain"
 }
+
+source $::env(PROJECT_ROOT)/flow/common/scan_out_buffers.tcl
