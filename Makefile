@@ -241,15 +241,16 @@ flat-timing-tile: export FLAT_TABLE = $(FLAT)/cfp_tile/flat_timing.rpt
 flat-timing-tile:
 	$(call flat_timing,cfp_tile,$(FLAT)/cfp_tile)
 
-# Static IR drop at SS. The bench writes no activity file, so every net but the clocks toggles IR_ACTIVITY
-# times a clock cycle. The tile is fed where the top's M7 straps (5.4 um apart for each rail) cross its M6
-# supply pins. No bump pitch is specified: each rail is taken to have a 16 um bump every 50 um, on its M9
-# straps, and the top's figure holds only for a bump map at least that dense.
+# Static IR drop at SS, measured from each level's supply pins as the integration notes give it. The bench
+# writes no activity file, so every net but the clocks toggles IR_ACTIVITY times a clock cycle. The tile is
+# fed where the top's M7 straps (5.4 um apart for each rail) cross its M6 supply pins, the top where the
+# chip's grid meets its M9 straps, once a mesh pitch. A bump map is the chip's choice: with
+# IR_TOP_SOURCES="bumps M9 50 16" (a 16 um bump every 50 um for each rail) the top's own drop is larger.
 IR = build/ir
 export IR_VOLTAGE = 0.63
 export IR_ACTIVITY ?= 0.2
 IR_TILE_SOURCES ?= pins M6 5.4
-IR_TOP_SOURCES ?= bumps M9 50 16
+IR_TOP_SOURCES ?= pins M9 21.6
 
 ir-drop-tile: export IR_LIBS = $(call asap7_libs,SS)
 ir-drop-tile: export IR_ODB = $(TILE_FINAL).odb
