@@ -98,11 +98,29 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/cts.done $(TILE_ROUTE_HOOKS)
 	$(call layout,flow/cfp_tile/config.mk,$(TILE_WORK),$(TILE_SKIP_SYNTH) route)
 	touch $@
 
+# The last repair, on the routed and filled database with extracted wires, writes the routed database
+# that the final stage reads.
+ECO_FILL_CELLS = $(foreach vt,$(ASAP7_VTS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+eco_exports = ECO_RC=$(ASAP7_DIR)/setRC.tcl ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules ECO_HOLD_MARGIN=2 \
+  FILL_CELLS="$(ECO_FILL_CELLS)" NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(CURDIR)
+
+.PHONY: eco-tile eco-top
+eco-tile: $(TILE_BUILD)/eco.done
+
+$(TILE_BUILD)/eco.done: $(TILE_BUILD)/route.done flow/common/route_eco.tcl
+	rm -f $(call stage_files,$(TILE_WORK),cfp_tile,6_*)
+	$(eco_exports) ECO_SLOW_LIBS="$(ASAP7_SLOW_LIBS)" ECO_FAST_LIBS="$(call asap7_libs,FF)" \
+	  ECO_DONT_USE="$(ASAP7_DONT_USE)" LAYOUT_SDC=flow/cfp_tile/flow.sdc \
+	  ECO_INPUT=$(TILE_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TILE_RESULTS)/5_route.odb \
+	  ECO_SPEF=$(TILE_RESULTS)/5_eco.spef ECO_DRC_REPORT=$(TILE_BUILD)/eco_drc.rpt \
+	  $(call layout_script,flow/common/route_eco.tcl,$(TILE_BUILD)/eco.log)
+	touch $@
+
 # The final stage drops the routing obstructions, so the abstract is written from the filled database,
 # which still holds the reserved bands.
 $(TILE_BUILD)/final.def: export DEF_ODB = $(TILE_RESULTS)/6_1_fill.odb
 $(TILE_BUILD)/final.def: export DEF_FILE = $(TILE_BUILD)/routed.def
-$(TILE_BUILD)/final.def: $(TILE_BUILD)/route.done
+$(TILE_BUILD)/final.def: $(TILE_BUILD)/eco.done
 	rm -f $(call stage_files,$(TILE_WORK),cfp_tile,6_*)
 	$(call layout,flow/cfp_tile/config.mk,$(TILE_WORK),$(TILE_SKIP_SYNTH) finish gds)
 	$(call layout_script,flow/common/write_def.tcl,$(TILE_BUILD)/routed_def.log)
@@ -248,7 +266,19 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/cts.done $(TOP_ROUTE_HOOKS)
 	$(call layout,flow/cfp_top/config.mk,$(TOP_WORK),$(TOP_SKIP_SYNTH) route)
 	touch $@
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.done $(TILE_BUILD)/final.gds
+eco-top: $(TOP_BUILD)/eco.done
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/route.done flow/common/route_eco.tcl
+	rm -f $(call stage_files,$(TOP_WORK),cfp_top,6_*)
+	$(eco_exports) ECO_SLOW_LIBS="$(ASAP7_SLOW_LIBS) $(TILE_VIEWS)/cfp_tile_ss.lib" \
+	  ECO_FAST_LIBS="$(call asap7_libs,FF) $(TILE_VIEWS)/cfp_tile_ff.lib" \
+	  ECO_DONT_USE="$(ASAP7_DONT_USE)" LAYOUT_SDC=flow/cfp_top/flow.sdc \
+	  ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_SPEF=$(TOP_RESULTS)/5_eco.spef ECO_DRC_REPORT=$(TOP_BUILD)/eco_drc.rpt \
+	  $(call layout_script,flow/common/route_eco.tcl,$(TOP_BUILD)/eco.log)
+	touch $@
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.done $(TILE_BUILD)/final.gds
 	rm -f $(call stage_files,$(TOP_WORK),cfp_top,6_*)
 	$(call layout,flow/cfp_top/config.mk,$(TOP_WORK),$(TOP_SKIP_SYNTH) finish gds)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
@@ -265,12 +295,12 @@ $(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/placed.def flow/common/picture.py
 	$(KLAYOUT) -zz -r flow/common/picture.py -rd def=$< -rd lefs="$(ASAP7_LEFS) $(TILE_VIEWS)/cfp_tile.lef" -rd out=$@ \
 	  -rd groups="$(TOP_UNITS)" -rd macros=cfp_tile -rd width=1600 > $(TOP_BUILD)/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
 
-# routed top, M4 to M9
+# routed top, M4 to M7
 picture-top-routed: $(TOP_BUILD)/top_routed.png
 
 $(TOP_BUILD)/top_routed.png: $(TOP_BUILD)/final.def flow/common/layout_picture.py
 	$(KLAYOUT) -zz -r flow/common/layout_picture.py -rd gds=$(TOP_BUILD)/final.gds -rd layers=$(ASAP7_LAYER_PROPERTIES) \
-	  -rd out=$@ -rd show="$(wordlist 2,7,$(ROUTED_LAYERS))" -rd width=1600 > $(TOP_BUILD)/picture_routed.log 2>&1 \
+	  -rd out=$@ -rd show="$(wordlist 2,5,$(ROUTED_LAYERS))" -rd width=1600 > $(TOP_BUILD)/picture_routed.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/picture_routed.log; exit 1)
 
 .DEFAULT_GOAL := $(flow_default_goal)
