@@ -45,8 +45,21 @@ module cfp_node_gen #(
   logic [24:0] step;
   logic [24:0] first_uf;
 
-  assign step     = {du_fixed, 5'd0};
-  assign first_uf = {tile_index, 1'b1} * du_fixed;
+  assign step = {du_fixed, 5'd0};
+
+  // {tile_index, 1} * du as five shifted rows in carry-save form. Synthesis made the product a ripple
+  // array, which missed the clock in the tile whose index is tied to 0, once the tie was timed.
+  logic [4:0][24:0] first_rows;
+  logic [24:0]      first_sum;
+  logic [24:0]      first_carry;
+
+  assign first_rows[0] = 25'(du_fixed);
+  for (genvar b = 0; b < 4; b++) begin : gen_first_row
+    assign first_rows[b+1] = tile_index[b] ? 25'(du_fixed) << (b + 1) : 25'd0;
+  end
+
+  cfp_csa_tree #(.WIDTH(25), .ROWS(5)) u_first_tree (.rows(first_rows), .sum(first_sum), .carry(first_carry));
+  cfp_add #(.WIDTH(25)) u_first_add (.a(first_sum), .b(first_carry), .carry_in(1'b0), .sum(first_uf));
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
