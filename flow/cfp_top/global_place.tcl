@@ -100,7 +100,7 @@ set driver $reset
 set chain {}
 for {set index 0} {$index < $count} {incr index} {
   set buffer [odb::dbInst_create $block $repeater reset_repeater_$index]
-  set net [odb::dbNet_create $block reset_repeater_$index]
+  set net [odb::dbNet_create $block reset_repeater_${index}_out]
   [$buffer findITerm A] connect $driver
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {$west + $index * $step}] $y
