@@ -4,7 +4,7 @@ SEED ?= 1
 
 include flow/flow.mk
 
-.PHONY: all model cases unit unit-cordic unit-rotator unit-io unit-tile equiv-tile bench early ci signoff signoff-tile signoff-top handoff
+.PHONY: all model cases unit unit-cordic unit-rotator unit-io unit-tile equiv-tile bench early ci signoff signoff-tile signoff-top own-checks handoff
 
 all: handoff
 
@@ -87,13 +87,29 @@ early-tile: place-tile
 early-top: synth-top views-tile
 	$(SIGNOFF) run signoff/cfp_top.toml --early build/cfp_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.early
 
-signoff-tile:
-	$(SIGNOFF) run signoff/cfp_tile.toml
+# Whole runs, the tile first, since the top's check of levels reads the tile's run. Then the project's
+# own checks of the routed layouts, each run to its end before the target fails.
+signoff-tile: final-tile
+	$(SIGNOFF) run signoff/cfp_tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-tile
-	$(SIGNOFF) run signoff/cfp_top.toml
+signoff-top: signoff-tile final-top
+	$(SIGNOFF) run signoff/cfp_top.toml -j $(SIGNOFF_JOBS)
+
+ROUTED_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
+OWN_CHECKS = scan-shift-tile scan-shift-top four-state flat-timing-tile flat-timing ir-drop-tile ir-drop-top \
+  layout-targets-tile layout-targets-top
+
+own-checks: final-top
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_TILE_NETLIST=$(ROUTED_TILE_NETLIST) \
+	    FOURSTATE_TILE_NETLIST=$(ROUTED_TILE_NETLIST) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 signoff: signoff-top
+	$(MAKE) --no-print-directory own-checks
 
 handoff: views-tile
 
