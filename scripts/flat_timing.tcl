@@ -18,10 +18,11 @@ proc table_row {fields verdict} {
   set new [expr {![file exists $::env(FLAT_TABLE)]}]
   set out [open $::env(FLAT_TABLE) a]
   if {$new} {
-    puts $out [format "%-6s %-6s %12s %14s %12s %14s %11s %14s %14s  %s" corner mode \
-      setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unannotated boundary_setup boundary_hold verdict]
+    puts $out [format "%-6s %-6s %12s %14s %12s %14s %11s %14s %13s %14s %14s  %s" corner mode \
+      setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unannotated register_setup register_hold \
+      boundary_setup boundary_hold verdict]
   }
-  puts $out [format "%-6s %-6s %12s %14s %12s %14s %11s %14s %14s  %s" $corner $mode {*}$fields $verdict]
+  puts $out [format "%-6s %-6s %12s %14s %12s %14s %11s %14s %13s %14s %14s  %s" $corner $mode {*}$fields $verdict]
   close $out
   puts "flat timing $corner $mode: $verdict"
 }
@@ -38,7 +39,7 @@ foreach file [list {*}$::env(FLAT_LIBS) {*}$::env(FLAT_NETLISTS) $::env(FLAT_SPE
   }
 }
 if {[llength $missing]} {
-  table_row {- - - - - - -} "FAIL missing [join $missing {, }]"
+  table_row {- - - - - - - - -} "FAIL missing [join $missing {, }]"
   exit 1
 }
 
@@ -60,7 +61,7 @@ set instances {}
 if {$block ne ""} {
   set instances [get_cells -quiet -filter "ref_name == $block" *]
   if {[llength $instances] == 0} {
-    table_row {- - - - - - -} "FAIL no instance of $block in $::env(FLAT_TOP)"
+    table_row {- - - - - - - - -} "FAIL no instance of $block in $::env(FLAT_TOP)"
     exit 1
   }
   foreach inst $instances {
@@ -121,6 +122,20 @@ proc boundary_slack {boundary delay} {
 set boundary_setup [boundary_slack $boundary max]
 set boundary_hold [boundary_slack $boundary min]
 
+# Port budgets count from the mean clock arrival at the level's own registers. Flattened, that mean takes in
+# every tile's registers and moves the reference, so paths from and to ports are only reported here: the
+# top's own sign-off judges them against its registers. The verdict is on the paths between registers.
+proc register_slack {delay} {
+  set ends [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay $delay \
+    -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+set register_setup [register_slack max]
+set register_hold [register_slack min]
+
 # worst paths, then the worst that cross the boundary
 set paths [open $::env(FLAT_PATHS) w]
 puts $paths "corner $corner, mode $mode, [llength $instances] instances of [expr {$block eq "" ? "no block" : $block}]"
@@ -166,19 +181,21 @@ if {$unannotated eq ""} {
 foreach {name value} [list setup $setup_wns hold $hold_wns] {
   if {abs($value) > 1e12} {
     lappend faults "no constrained $name path"
-  } elseif {$value < 0} {
-    lappend faults "negative $name slack"
   }
 }
-foreach {name value} [list boundary_setup $boundary_setup boundary_hold $boundary_hold] {
+foreach {name value} [list register_setup $register_setup register_hold $register_hold \
+  boundary_setup $boundary_setup boundary_hold $boundary_hold] {
   if {$value eq ""} {
     lappend faults "no $name path"
   } elseif {$value < 0} {
     lappend faults "negative $name slack"
   }
 }
+proc figure {value} {
+  expr {$value eq "" ? "-" : [format %.1f $value]}
+}
 set fields [list [format %.1f $setup_wns] [format %.1f $setup_tns] [format %.1f $hold_wns] [format %.1f $hold_tns] $unannotated \
-  [expr {$boundary_setup eq "" ? "-" : [format %.1f $boundary_setup]}] [expr {$boundary_hold eq "" ? "-" : [format %.1f $boundary_hold]}]]
+  [figure $register_setup] [figure $register_hold] [figure $boundary_setup] [figure $boundary_hold]]
 if {[llength $faults]} {
   table_row $fields "FAIL [join $faults {, }]"
   exit 1
