@@ -86,11 +86,31 @@ reason = "the error flags are held from the request until the acknowledge return
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "the slave answers every transfer alike, whatever its burst, protection and lock, as AHB-Lite allows"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave answers every transfer alike, whatever its burst, protection and lock, as AHB-Lite allows, and a sequential transfer like a non-sequential one, so only htrans[1] tells a transfer from an idle or busy cycle"
+
+[[allow]]
+what = "constant_output"
+names = ["price_data[33]", "price_data[34]", "price_data[35]", "price_data[36]", "price_data[37]", "price_data[38]", "price_data[39]", "price_data[40]", "price_data[41]", "price_data[42]", "price_data[43]", "price_data[44]", "price_data[45]", "price_data[46]", "price_data[47]", "price_data[48]", "price_data[49]", "price_data[50]", "price_data[51]"]
+reason = "bits 51 to 33 of the price word are 0 (Interface, Price output)"
 
 [[macro]]
 name = "cfp_tile"
 lef = "build/cfp_tile/views/cfp_tile.lef"
 gds = "build/cfp_tile/final.gds"
 lib = { slow = "build/cfp_tile/views/cfp_tile_ss.lib", typical = "build/cfp_tile/views/cfp_tile_tt.lib", fast = "build/cfp_tile/views/cfp_tile_ff.lib" }
+
+[[coverage.exclude]]
+module = "cfp_cordic"
+text = ["if (value > 28'sd524287) begin", "end else if (value < -28'sd524288) begin", "if (value > 28'sd8388607) begin", "end else if (value < -28'sd8388608) begin"]
+reason = "the ingress sends every E within -126 to 127 (Δu -18 to 1), so a LOG or LOGR result stays within ±89 and a KLOG result within ±28.1 turns, inside the ±128 and ±32 of their formats. The exponential results fit 20 bits after range reduction, because |r'| ≤ ln 2/2 bounds them by 2^18·√2. The tile bench reaches both saturations with E fields of 255 and -256."
+
+[[coverage.exclude]]
+module = "cfp_cma"
+text = ["(diag_2 ? a2_other[19:0] : a2_other[39:20])"]
+reason = "the tile gives a fused operation's second product only NONE, CONJ_B, CONJ_A or NEGATE (D2S, W1 and LL), so second_modifiers_q[DIAG] is 0 from the first issue on and the diagonal select of the second product is never taken"
+
+[[coverage.exclude]]
+module = "cfp_tile"
+text = ["if (cordic_scaled) begin"]
+reason = "cordic_op holds only codes that the sequencer issues to the CORDIC (LU, LD2, TDV, DS, E, LQ, G, FIN, the prologue operations 18 to 23 and 26, and KLOG), or 0 when nothing issues. Every one of these that reaches the default arm is a scaled logarithm (18 to 23)"
