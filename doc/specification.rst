@@ -1171,12 +1171,37 @@ and repeaters in the channels and the spine.
 
 Signals route up to M7. The power grid is an M8 and M9 mesh, joined by M7
 straps to each tile's M6 straps. The first estimate of an 80 µm by 120 µm tile gave a die of
-about 780 µm by 260 µm. The tile of the first synthesis is larger (section
-Cell budget): its outline at 57% is 111.8 µm by 166.9 µm, so eight columns with
-seven 10 µm channels and the 20 µm head and tail make the die 1006.9 µm wide,
-and two rows about a 10.5 µm spine make it 346.4 µm tall. The slice input,
-AHB, clocks and resets enter on the west edge, and the prices leave on the
-east edge.
+about 780 µm by 260 µm. The tile of the synthesis is larger (section
+Cell budget), so the outlines at RTL freeze below follow from its cell area
+instead. The slice input, AHB, clocks and resets enter on the west edge, and
+the prices leave on the east edge.
+
+Outlines at RTL freeze
+----------------------
+
+The RTL was frozen at commit 023366c, its last change. At 57% starting
+utilization its cells give the outlines below, which join the targets. The
+tile's 59,778 cells take 10,796.0 µm² with their scan flip-flops, and its core
+keeps 1.08 µm to the die edge on every side. The top's die holds eight columns
+of tiles with seven 10 µm channels and a 20 µm head and tail, and two rows
+about a spine of 10.53 µm sized for its 28,629 cells (5,369.6 µm²) at 50%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 22 34
+
+   * - level
+     - die (width × height)
+     - die area
+     - core
+   * - cfp_tile
+     - 114.534 µm × 170.910 µm
+     - 19,575.0 µm²
+     - 112.374 µm × 168.750 µm, 18,963.1 µm²
+   * - cfp_top
+     - 1,028.484 µm × 354.510 µm
+     - 364,607.9 µm²
+     - 1,026.324 µm × 352.350 µm, 361,625.3 µm²
 
 
 Clocks, modes and resets
@@ -1205,6 +1230,14 @@ synchronizers of cfp_sync. Each level builds its own clock tree.
 The top balances its tree against the tile's clock-pin latency from the
 tile's Liberty model, and flat timing across the hierarchy confirms the
 balance.
+
+Both trees are built of SLVT buffers. The port budgets count from a reference
+register's clock arrival, and OCV moves that arrival by 5% each way with no
+credit for the shared part of the tree, so every 100 ps of insertion costs a
+port path about 10 ps of setup and of hold. In RVT the tile's tree took 342 to
+364 ps at SS and the top's, balanced against it, 866 to 891 ps, which left the
+slice inputs 71 ps short of hold. In SLVT the tile's tree takes 229 to 258 ps
+and the top's 340 to 600 ps, the late end at the top's own registers.
 
 Every tile port is registered inside the tile, and every spine register that
 faces a tile is placed next to its pins. The tile budget therefore gives each
