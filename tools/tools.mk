@@ -7,6 +7,12 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 
 FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 NUM_CORES ?= 4
 
 # synthesis: $(call synthesize,results folder,reports folder,log)
