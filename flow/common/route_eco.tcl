@@ -25,8 +25,9 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 991 "eco: setup $setup ps, hold $hold ps before the repair"
 
-# A layout that meets timing is written as it stands: the repair would only pad hold to its margin.
-if {$setup >= 0 && $hold >= 0} {
+# A layout that meets timing with the setup margin in hand is written as it stands: the repair would only
+# pad hold to its margin. The margin covers the difference from the sign-off command's own extraction.
+if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} {
   utl::info FLW 992 "eco: nothing to repair"
   write_db $::env(ECO_OUTPUT)
   exit
@@ -41,7 +42,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 
 # nets of new, resized or moved cells
