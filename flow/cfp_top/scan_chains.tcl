@@ -10,12 +10,28 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
+  # back through the port's buffers to the chain's last stage
   set end_net [$bterm getNet]
+  set port_load $bterm
   set last {}
-  foreach iterm [$end_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set last [$iterm getInst]
+  while {$last eq ""} {
+    set buffer {}
+    foreach iterm [$end_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDFH* $master]} {
+        set last [$iterm getInst]
+      } elseif {[string match BUF* $master]} {
+        set buffer [$iterm getInst]
+      }
     }
+    if {$last ne "" || $buffer eq ""} {
+      break
+    }
+    set port_load [$buffer findITerm A]
+    set end_net [$port_load getNet]
   }
   if {$last eq "" || ![string match $avoid [$last getName]]} {
     continue
@@ -47,8 +63,8 @@ foreach bterm [$block getBTerms] {
   [$behind findITerm SI] connect $moved_in
   [$moved findITerm SI] disconnect
   [$moved findITerm SI] connect $end_net
-  $bterm disconnect
-  $bterm connect $moved_out
+  $port_load disconnect
+  $port_load connect $moved_out
   utl::info FLW 981 "[$bterm getName]: [$moved getName] moved to the end of the chain"
 }
 

@@ -140,32 +140,46 @@ dict for {source flops} $domains {
       $scan_in connect $net
     }
 
-    # Where the port already leads into a hardened block's chain (each tile's, at the top), the
-    # flip-flops go between the port and the block, and the block's chain keeps the scan output.
-    # The port's own buffer and repeaters, where placement added them, stay in front of them.
+    # Where the port already leads into a hardened block's chain (each tile's, at the top), the block
+    # keeps its scan input as the RTL connects it, and the flip-flops go between the block's scan output
+    # and the scan output port. The port's own buffers, where placement added them, stay behind them.
     set behind $net
     while {![llength [block_loads $behind]] && [set next [buffer_output $behind]] ne "NULL"} {
       set behind $next
     }
     if {[llength [block_loads $behind]]} {
-      set net $behind
-    }
-    set block_pins [block_loads $net]
-    foreach iterm $block_pins {
-      $iterm disconnect
+      set scan_out [port_net "scan_out\[$port\]"]
+      set tail [$scan_out getNet]
+      while {[lindex [set driver [driver_of $tail]] 0] eq "pin" && ![[[[lindex $driver 1] getInst] getMaster] isBlock]} {
+        set tail [[[[lindex $driver 1] getInst] findITerm A] getNet]
+      }
+      if {[lindex $driver 0] ne "pin"} {
+        utl::error FLW 945 "scan_out\[$port\] is not driven by a hardened block"
+      }
+      set block_out [lindex $driver 1]
+      $block_out disconnect
+      set net [odb::dbNet_create $block "[[$block_out getInst] getName]_scan_out_$port"]
+      $block_out connect $net
+      foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN]
+      }
+      foreach iterm [$tail getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      foreach bterm [$tail getBTerms] {
+        $bterm disconnect
+        $bterm connect $net
+      }
+      odb::dbNet_destroy $tail
+      utl::info FLW 944 "scan chain $port on $source: [llength $order] flip-flops behind [[$block_out getInst] getName]"
+      continue
     }
 
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set net [output_net $inst QN]
-    }
-
-    if {[llength $block_pins]} {
-      foreach iterm $block_pins {
-        $iterm connect $net
-      }
-      utl::info FLW 944 "scan chain $port on $source: [llength $order] flip-flops ahead of [[[lindex $block_pins 0] getInst] getName]"
-      continue
     }
 
     # the RTL ties the scan output low, and the chain's last stage takes over the port
