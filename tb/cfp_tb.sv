@@ -120,6 +120,7 @@ module cfp_tb;
   realtime fabric_edge_time;
   realtime core_reset_time;
   realtime fabric_reset_time;
+  realtime fabric_release_time;
   int core_release_edges;
 
   // case files
@@ -357,7 +358,8 @@ module cfp_tb;
       fail("a clk_core output changed between clock edges");
 
   always @(ahb_hreadyout or ahb_hresp or ahb_hrdata)
-    if (check_on && $realtime != fabric_edge_time && $realtime != fabric_reset_time)
+    if (check_on && $realtime != fabric_edge_time && $realtime != fabric_reset_time
+        && !(test_mode && $realtime == fabric_release_time))
       fail("an AHB output changed between clk_fabric edges");
 
   function automatic void on_core_reset();
@@ -601,7 +603,7 @@ module cfp_tb;
     end
     if (fabric_recovering) begin
       fabric_release_edges++;
-      if (check_on && fabric_release_edges <= 2 && ahb_hreadyout !== 1'b0)
+      if (check_on && !test_mode && fabric_release_edges <= 2 && ahb_hreadyout !== 1'b0)
         fail($sformatf("ahb_hreadyout is 1 at clk_fabric edge %0d after rst_fabric_n rose", fabric_release_edges));
       if (ahb_hreadyout === 1'b1)
         fabric_recovering = 1'b0;
@@ -981,6 +983,7 @@ module cfp_tb;
         #(fabric_delay);
         rst_fabric_n = 1'b0;
         #(min_reset_ns);
+        fabric_release_time = $realtime;
         rst_fabric_n = 1'b1;
       end
     join
@@ -1258,7 +1261,7 @@ module cfp_tb;
     logic [31:0] value;
     logic resp;
     first_reset(1'b1);
-    commit_pair(4, 1'b1, "grid 256");
+    commit_pair(4, 1'b1, "grid 240");
 
     // a COMMIT between beat 0 and beat 5 of slice 0, then the bus rules while it runs
     sink_permille = 900;
@@ -1510,6 +1513,18 @@ module cfp_tb;
     reset_fabric("mid-unload");
     if (prices_in_fabric_reset == 0)
       fail("no price was taken while rst_fabric_n was asserted");
+
+    // test_mode: the fabric reset reaches the slave without the synchronizer's two edges
+    bus_idle();
+    wait (!fabric_recovering);
+    test_mode = 1'b1;
+    reset_fabric("test_mode");
+    #0.001;
+    if (ahb_hreadyout !== 1'b1)
+      fail("ahb_hreadyout does not follow rst_fabric_n in test_mode");
+    expect_fabric_reset_values("first access after the reset in test_mode");
+    test_mode = 1'b0;
+    wait_config_valid("after the reset in test_mode");
     drain(4000, "after the sweep");
     if (slice_mask[source_slice - 1] != 32'h1)
       fail("after a COMMIT cut by the fabric reset a slice took a pair other than the reset pair");

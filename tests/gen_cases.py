@@ -16,6 +16,7 @@ Pair 0 of every run is the reset pair (N = 256, U = 48.0).
 """
 
 import argparse
+import math
 import os
 import random
 import struct
@@ -197,6 +198,9 @@ def special_slices(first_tag):
         # fixed values past their formats, then at their limits where rounding reaches them
         (dict(base, kappa=5000.0, sigma=9.5, rho=-12.0, tau=0.5), spread),
         (dict(base, kappa=127.99999, sigma=0.3, rho=7.999999, tau=10.0), spread),
+        # D*F is the largest normal, and D*F - P_s * I_s rounds past it where I_s < 0 (price +inf)
+        (dict(base, F=MAX_NORMAL, D=1.0), [float(numpy.float32(3.4028234e38 * math.exp(-x)))
+                                           for x in (0.0, 0.1, 0.25, 0.5, 0.75, 1.0, 1.5, 2.0)]),
     ]
     return [Slice(params, ks, len(ks), (first_tag + index) & 0xFF) for index, (params, ks) in enumerate(specials)]
 
@@ -227,6 +231,7 @@ def run_framing(rng):
         good[1],
         bad(0x51, early=3),
         bad(0x52, late=2),
+        good[4],
         bad(0x53, count=0),
         bad(0x54, count=17),
         bad(0x55, count=31, early=2),
@@ -238,7 +243,7 @@ def run_framing(rng):
 
 
 def run_config(rng):
-    pairs = [RESET_PAIR, (64, u_reg(24.0)), (64, u_reg(31.25)), (64, u_reg(20.0)), (256, u_reg(40.0))]
+    pairs = [RESET_PAIR, (64, u_reg(24.0)), (64, u_reg(31.25)), (64, u_reg(20.0)), (240, u_reg(40.0))]
     slices = normal_slices(rng, [16, 16, 12, 16], 0x60)
     # slice 1 always runs on pair 1
     slices[1] = tiny_term_slice(*pairs[1], 0x61)
@@ -255,7 +260,7 @@ def run_extreme(rng):
         (dict(kappa=NAN), strikes, 4),
         (dict(tau=SUBNORMAL), strikes, 4),
         (dict(D=NEG_ZERO), strikes, 4),
-        (dict(), [80.0, 90.0, -100.0, 110.0], 4),
+        (dict(), [80.0, 90.0, -100.0, 110.0, 0.0], 5),
         (dict(), [100.0] * 15 + [INF], 16),
     ]
     slices = []
@@ -273,13 +278,21 @@ def run_reset(rng, first_tag, count, grid):
     return pairs, normal_slices(rng, counts, first_tag)
 
 
+def run_reset_core(rng):
+    pairs, slices = run_reset(rng, 0xB0, 24, 16)
+    # the last slice that the run sends has every parameter near zero, so that d^2 and q are zero at
+    # every node and both logarithms return -128
+    slices[1].params = dict(slices[1].params, kappa=1e-6, theta=1e-6, sigma=1e-3, rho=-0.999999, v0=1e-9, tau=1e-4)
+    return pairs, slices
+
+
 RUNS = {
     "workload": run_workload,
     "stall": run_stall,
     "framing": run_framing,
     "config": run_config,
     "extreme": run_extreme,
-    "reset_core": lambda rng: run_reset(rng, 0xB0, 24, 16),
+    "reset_core": run_reset_core,
     "reset_fabric": lambda rng: run_reset(rng, 0xE0, 16, 80),
     "reset_both": lambda rng: run_reset(rng, 0x00, 24, 16),
 }

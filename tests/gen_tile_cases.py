@@ -51,7 +51,7 @@ def u_reg(value):
 
 
 class Slice:
-    def __init__(self, params, strikes, grid, trunc, tile, reset=None, delay=0, invalid=False):
+    def __init__(self, params, strikes, grid, trunc, tile, reset=None, delay=0, invalid=False, exponents=None):
         self.params = params
         self.strikes = [float(k) if not isinstance(k, int) else k for k in strikes]
         self.grid = grid
@@ -60,6 +60,8 @@ class Slice:
         self.reset = reset
         self.delay = delay
         self.invalid = invalid
+        # E fields that replace the converted ones: a parameter name, or a strike index
+        self.exponents = exponents or {}
 
 
 def pack(fixed, mant_exp):
@@ -171,6 +173,11 @@ def run_beyond(rng):
         strikes = list(wide)
         rng.shuffle(strikes)
         slices.append(Slice(params, strikes[:16 - index % 4], grid, min(u_reg(u_max), 0x3FFFFF), (5 * index) % 16))
+
+    # E fields of 255 and -256, past the -126 to 127 that the ingress sends, so that LOGR and KLOG saturate
+    strikes = [accuracy.fp32(100.0 * math.exp(-1.0 + 0.25 * i)) for i in range(8)]
+    slices.append(Slice(TYPICAL, strikes, 16, u_reg(32.0), 6, exponents={"F": 255, "du": 255, 0: -256}))
+    slices.append(Slice(TYPICAL, strikes, 16, u_reg(32.0), 11, exponents={"F": -256, "theta": -256, 0: 255}))
     return slices, True
 
 
@@ -260,6 +267,11 @@ def main():
         slice_lines = ["%016x" % len(slices)]
         for tag, item in enumerate(slices):
             words = model.SliceWords(item.params, item.strikes, item.grid, item.trunc)
+            for key, exponent in item.exponents.items():
+                if isinstance(key, int):
+                    words.strike_mant[key] = (words.strike_mant[key][0], exponent)
+                else:
+                    words.mant[key] = (words.mant[key][0], exponent)
             sums = model.tile_sums(words, item.tile)
             cycles = schedule.simulate(CONTEXTS, words.nodes, len(item.strikes)) + ISSUE_LEAD + UNLOAD_LEAD
             own = broadcast(item, words, tag, rng, noisy)
