@@ -2,21 +2,26 @@
 Runs
 ====
 
-Every layout run so far, all stopped after detailed placement, timed at SS
-with the locked uncertainty and 5% OCV, ideal clocks and placement
-parasitics (no clock tree yet). Overflow and DRC count belong to routing,
-which no run has reached, so those columns are empty; n.r. marks a figure
-that the run did not record. Area is the cell area (taps and fill aside) in
-the core, in µm², where it was recorded. "edits" are uncommitted steps
-between the commits named. The records below give the failing paths, the
-diagnosis and the fix.
+Every layout run, timed at SS with the locked uncertainty and 5% OCV. Runs
+T1 to T11 and P1 to P11 stopped after detailed placement and were timed with
+ideal clocks and placement parasitics. The routed runs give the flow's slack
+with propagated clocks: at global routing for T12 and T13, after the clock
+tree for P12, from the extracted layout ahead of the last repair stage for T14,
+T15, P14 and P15, and from the sign-off command's slack check for P13. Overflow is the
+count of routing-grid edges over the global router's adjusted capacity at its
+end, all of them with free tracks left; DRC is the detailed router's count at
+its end. n.r. marks a figure that the run did not record. Area is the cell
+area (taps and fill aside) in µm², or its share of the core. "edits" are
+uncommitted steps between the commits named. The records below give the
+failing paths, the diagnosis and the fix.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 14 8 9 6 7 5 16 29
+   :widths: 6 13 9 8 9 6 6 5 14 24
 
    * - run
      - level, RTL
+     - stage
      - WNS (ps)
      - TNS (ps)
      - hold (ps)
@@ -26,6 +31,7 @@ diagnosis and the fix.
      - change
    * - T1
      - tile, a4a9c52
+     - placement
      - −117.5
      - −19,098
      - −5.3
@@ -35,6 +41,7 @@ diagnosis and the fix.
      - first placement; ripple carry chains
    * - T2
      - tile, 62ca083
+     - placement
      - −115.0
      - −28,089
      - n.r.
@@ -44,6 +51,7 @@ diagnosis and the fix.
      - prefix adder in the CORDIC stages
    * - T3
      - tile, edits
+     - placement
      - −87.2
      - −7,153
      - n.r.
@@ -53,6 +61,7 @@ diagnosis and the fix.
      - carry-save and prefix adders in multipliers
    * - T4
      - tile, edits
+     - placement
      - −54.2
      - −914
      - n.r.
@@ -62,6 +71,7 @@ diagnosis and the fix.
      - Booth multiply-add; front-end decode registered
    * - T5
      - tile, edits
+     - placement
      - −97.2
      - −10,826
      - n.r.
@@ -71,6 +81,7 @@ diagnosis and the fix.
      - read-address copies; synthesis relaxed the tile
    * - T6
      - tile, edits
+     - placement
      - −47.5
      - −1,758
      - n.r.
@@ -80,6 +91,7 @@ diagnosis and the fix.
      - node and queue flags a cycle ahead
    * - T7
      - tile, edits
+     - placement
      - −99.1
      - −7,148
      - n.r.
@@ -89,6 +101,7 @@ diagnosis and the fix.
      - scale term over two cycles; deeper read mux
    * - T8
      - tile, edits
+     - placement
      - −53.6
      - −795
      - n.r.
@@ -98,6 +111,7 @@ diagnosis and the fix.
      - result tags decoded a cycle ahead
    * - T9
      - tile, edits
+     - placement
      - −75.4
      - −4,246
      - n.r.
@@ -107,6 +121,7 @@ diagnosis and the fix.
      - carry-select in the multiply-add sums
    * - T10
      - tile, 9932334
+     - placement
      - −33.1
      - −750.5
      - −6.7
@@ -116,6 +131,7 @@ diagnosis and the fix.
      - angle product a cycle earlier; raw read data
    * - T11
      - tile, 9932334
+     - placement
      - −33.4
      - −754.5
      - −6.7
@@ -125,6 +141,7 @@ diagnosis and the fix.
      - 17-row M6 bands (35.6% of the tracks)
    * - P1
      - top, a4a9c52
+     - placement
      - −345
      - −10,375
      - +25.4
@@ -134,6 +151,7 @@ diagnosis and the fix.
      - first placement
    * - P2
      - top, edits
+     - placement
      - −597
      - −3,211
      - n.r.
@@ -143,6 +161,7 @@ diagnosis and the fix.
      - reset exceptions; east synchronizer moved
    * - P3
      - top, edits
+     - placement
      - −275
      - −10,935
      - n.r.
@@ -152,6 +171,7 @@ diagnosis and the fix.
      - one-hot heads; spine-end blockages
    * - P4
      - top, edits
+     - placement
      - −133
      - −4,329
      - n.r.
@@ -161,6 +181,7 @@ diagnosis and the fix.
      - east synchronizer held; 15 reset repeaters
    * - P5
      - top, edits
+     - placement
      - −635
      - n.r.
      - n.r.
@@ -170,6 +191,7 @@ diagnosis and the fix.
      - egress in a region (dropped)
    * - P6
      - top, edits
+     - placement
      - −1,435
      - n.r.
      - n.r.
@@ -179,6 +201,7 @@ diagnosis and the fix.
      - egress in a region (dropped)
    * - P7
      - top, edits
+     - placement
      - −70
      - −1,137
      - n.r.
@@ -188,6 +211,7 @@ diagnosis and the fix.
      - register spreading off
    * - P8
      - top, edits
+     - placement
      - −115
      - −5,043
      - n.r.
@@ -197,6 +221,7 @@ diagnosis and the fix.
      - Booth egress multiplier
    * - P9
      - top, edits
+     - placement
      - −42
      - −202
      - n.r.
@@ -206,6 +231,7 @@ diagnosis and the fix.
      - placement density 0.70; scan end failed
    * - P10
      - top, fbed09f
+     - placement
      - −41.9
      - −202.3
      - +30
@@ -215,6 +241,7 @@ diagnosis and the fix.
      - scan chain end fixed; check passes
    * - P11
      - top, 3248b91
+     - placement
      - −46.4
      - −254.7
      - +33.3
@@ -222,11 +249,93 @@ diagnosis and the fix.
      - —
      - 5,644 in the spine
      - crossing bounds read again after the scan swap
+   * - T12
+     - tile, ce79937
+     - GDS
+     - +10.1
+     - 0.0
+     - +10.0
+     - 3
+     - 0
+     - 11,764
+     - clock tree, routing, GDS; sign-off slack met
+   * - T13
+     - tile, 23536e9
+     - GDS
+     - +10.9
+     - 0.0
+     - +10.0
+     - 2
+     - 0
+     - n.r.
+     - scan outputs buffered; second whole sign-off run
+   * - T14
+     - tile, 322a9d0
+     - GDS
+     - +17.4
+     - 0.0
+     - +5.7
+     - 2
+     - 0
+     - 11,691
+     - clock tree in SLVT buffers, 229 to 258 ps; last repair stage finds nothing
+   * - P12
+     - top, ce79937
+     - global route
+     - +14.8
+     - 0.0
+     - n.r.
+     - —
+     - —
+     - —
+     - stopped: no access point on 1,040 tile pins
+   * - P13
+     - top, ce79937
+     - GDS
+     - −4.4
+     - −15.4
+     - −71.1
+     - n.r.
+     - 0
+     - n.r.
+     - routed; slice inputs miss hold at every corner
+   * - P14
+     - top, 322a9d0
+     - GDS
+     - +26.9
+     - 0.0
+     - +8.1
+     - 234
+     - 0
+     - 6,733 in the spine
+     - clock trees in SLVT buffers, 340 to 600 ps; sign-off slack met
+   * - T15
+     - tile, 023366c
+     - GDS
+     - +17.9
+     - 0.0
+     - +4.8
+     - 101
+     - 0
+     - 11,714
+     - first node's product in carry-save rows; RTL freeze
+   * - P15
+     - top, dec63ab
+     - GDS
+     - −4.9
+     - −4.9
+     - +8.1
+     - 0
+     - 0
+     - 7,162 in the spine
+     - on T15; top flip-flops behind each tile's chain; the last repair stage reroutes 395 nets; sign-off setup +6.1, hold +9.5
 
 Records:
 
 * ``tile_adders.rst``: runs T1 to T11.
 * ``top_reset_and_egress.rst``: runs P1 to P11.
+* ``first_routing.rst``: runs T12 to T15 and P12 to P15.
 
 Pictures: ``tile_placed.png`` (T11) and ``top_placed.png`` (P11), cells
-coloured by unit.
+coloured by unit; ``tile_routed.png`` (T15, M3 to M6) and ``top_routed.png``
+(P15, M4 to M7), the metal of the GDS.
