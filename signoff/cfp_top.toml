@@ -44,7 +44,7 @@ output_ns = [0.0, 5.0]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement. The RTL only passes each chain through its tile and ties the fabric chain straight through."
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement. The RTL only passes each chain through its tile and ties the fabric chain straight through, and the top's part of each chain follows its tile's."
 
 # resets
 [[crossing]]
@@ -83,6 +83,13 @@ reason = "the grid pair is held from one fabric cycle before the request until t
 scheme = "qualified"
 from = ["u_cfg_cdc.error_hold_q*"]
 reason = "the error flags are held from the request until the acknowledge returns, and the fabric loads them on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan_en holds every scan multiplexer on its functional input in this mode, so a scan input changes no register here; the shift mode times the scan ports against clk_core"
 
 [[allow]]
 what = "unread_input"
