@@ -1236,8 +1236,9 @@ register's clock arrival, and OCV moves that arrival by 5% each way with no
 credit for the shared part of the tree, so every 100 ps of insertion costs a
 port path about 10 ps of setup and of hold. In RVT the tile's tree took 342 to
 364 ps at SS and the top's, balanced against it, 866 to 891 ps, which left the
-slice inputs 71 ps short of hold. In SLVT the tile's tree takes 229 to 258 ps
-and the top's 340 to 600 ps, the late end at the top's own registers.
+slice inputs 71 ps short of hold. In SLVT the tile's tree takes 247 to 268 ps
+and the top's 367 to 621 ps, the early end at the tiles' clock pins and the
+late end at the top's own registers, which meet the tiles' registers there.
 
 Every tile port is registered inside the tile, and every spine register that
 faces a tile is placed next to its pins. The tile budget therefore gives each

@@ -164,8 +164,9 @@ toggling every cycle. On T15 and P15 that gives:
 The tile's worst drop is in one row at y = 47.8 µm, where the roots of the
 slice-parameter register's 24 gated clock branches stand side by side. That
 model counts them as switching every cycle, while their gates open once a
-slice. The sign-off command's own analysis of T13, at TT with the workload's
-activity, gave the tile 0.30%. The miss stands open.
+slice. The sign-off command's own analysis of T15, at TT with the workload's
+activity and fed over the whole M6 straps, gives the tile 0.39% (2.7 mV). The
+miss of the project's check stands open.
 
 Not checked here
 ================
