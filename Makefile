@@ -111,7 +111,19 @@ own-checks: final-top
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-handoff: views-tile
+# hand-off: each level's GDS, netlist, SPEF and constraints, and the tile's abstract and timing views
+HANDOFF = build/handoff
+
+handoff: views-tile final-top
+	mkdir -p $(HANDOFF)
+	cp $(TILE_VIEWS)/cfp_tile.lef $(TILE_VIEWS)/cfp_tile_ss.lib $(TILE_VIEWS)/cfp_tile_tt.lib $(TILE_VIEWS)/cfp_tile_ff.lib $(HANDOFF)/
+	for level in cfp_tile cfp_top; do \
+	  results=build/$$level/orfs/results/asap7/$$level/base; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
 
 # scan shift through every chain of the gate-level netlists, against each chain's traced length and polarity
 SCAN = build/scan

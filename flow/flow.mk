@@ -103,7 +103,7 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/cts.done $(TILE_ROUTE_HOOKS)
 ECO_FILL_CELLS = $(foreach vt,$(ASAP7_VTS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 # The sign-off command's extraction read the top's setup 4 ps worse than this stage's, hence the margin.
 eco_exports = ECO_RC=$(ASAP7_DIR)/setRC.tcl ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules ECO_HOLD_MARGIN=2 \
-  ECO_SETUP_MARGIN=10 \
+  ECO_SETUP_MARGIN=10 ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_PORTS="clk_core clk_fabric" \
   FILL_CELLS="$(ECO_FILL_CELLS)" NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(CURDIR)
 
 .PHONY: eco-tile eco-top
