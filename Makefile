@@ -111,12 +111,13 @@ own-checks: final-top
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-# hand-off: each level's GDS, netlist, SPEF and constraints, and the tile's abstract and timing views
+# hand-off: each level's GDS, netlist, SPEF, constraints, abstract and timing views
 HANDOFF = build/handoff
 
-handoff: views-tile final-top
+handoff: views-tile views-top
 	mkdir -p $(HANDOFF)
 	cp $(TILE_VIEWS)/cfp_tile.lef $(TILE_VIEWS)/cfp_tile_ss.lib $(TILE_VIEWS)/cfp_tile_tt.lib $(TILE_VIEWS)/cfp_tile_ff.lib $(HANDOFF)/
+	cp $(TOP_VIEWS)/cfp_top.lef $(TOP_VIEWS)/cfp_top_ss.lib $(TOP_VIEWS)/cfp_top_tt.lib $(TOP_VIEWS)/cfp_top_ff.lib $(HANDOFF)/
 	for level in cfp_tile cfp_top; do \
 	  results=build/$$level/orfs/results/asap7/$$level/base; \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \

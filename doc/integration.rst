@@ -146,7 +146,8 @@ in the ASAP7 libraries.
      - abstracts with pins, obstructions and supply pins
    * - Liberty
      - cfp_top, cfp_tile
-     - timing models at SS and FF
+     - timing models at SS, TT and FF, each written in a session of its own
+       from the routed layout with its SPEF and propagated clocks
    * - netlist
      - cfp_top, cfp_tile
      - Verilog after routing, with scan inserted
@@ -160,9 +161,11 @@ in the ASAP7 libraries.
 The tile abstract
 -----------------
 
-The tile abstract describes an 80 × 120 µm rectangle (fixed at the first
-synthesis) that uses M1 to M6. All its signal pins lie on the south edge, on M3
-and M5, which faces the spine in R0. The south row of the top uses the tile
+The tile abstract describes a 114.534 × 170.910 µm rectangle (the outline at
+RTL freeze) that uses M1 to M6. All its signal pins lie on the south edge, on
+M3 and M5, which faces the spine in R0. Each pin's obstruction window is three
+track pitches wider than the pin on its own layer and the layer below, so that
+the top's router can reach it. The south row of the top uses the tile
 mirrored (MX). The obstruction covers M1 to M5 and M6 except the reserved
 bands, a third of the M6 tracks, which the top uses for its broadcast and
 reduction buses over the tile. The gaps in the M6 obstruction are those bands.

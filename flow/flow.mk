@@ -286,6 +286,36 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.done $(TILE_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.def $@
 
+# Views of the routed top for the chip: its abstract, and a timing model for each corner in a session of
+# its own, with the tiles by their views of that corner.
+TOP_VIEWS = $(TOP_BUILD)/views
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/cfp_top.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/cfp_top_$(corner).lib)
+
+$(TOP_VIEWS)/views.sdc: constraints/cfp_top.func.sdc
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEWS)/cfp_top.lef: export ABSTRACT_LEFS = $(ASAP7_LEFS) $(TILE_VIEWS)/cfp_tile.lef
+$(TOP_VIEWS)/cfp_top.lef: export ABSTRACT_DEF = $(TOP_BUILD)/final.def
+$(TOP_VIEWS)/cfp_top.lef: export ABSTRACT_FILE = $@
+$(TOP_VIEWS)/cfp_top.lef: $(TOP_BUILD)/final.def flow/common/abstract_plain.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(call layout_script,flow/common/abstract_plain.tcl,$(TOP_VIEWS)/abstract.log)
+
+$(TOP_VIEWS)/cfp_top_%.lib: export VIEWS_LEFS = $(ASAP7_LEFS) $(TILE_VIEWS)/cfp_tile.lef
+$(TOP_VIEWS)/cfp_top_%.lib: export VIEWS_DEF = $(TOP_BUILD)/final.def
+$(TOP_VIEWS)/cfp_top_%.lib: export VIEWS_SDC = $(TOP_VIEWS)/views.sdc
+$(TOP_VIEWS)/cfp_top_%.lib: export VIEWS_SPEF = $(TOP_RESULTS)/6_final.spef
+$(TOP_VIEWS)/cfp_top_%.lib: export VIEWS_FILE = $@
+$(TOP_VIEWS)/cfp_top_%.lib: export VIEWS_LIBRARY = cfp_top_$*
+$(TOP_VIEWS)/cfp_top_ss.lib: export VIEWS_LIBS = $(call asap7_libs,SS) $(TILE_VIEWS)/cfp_tile_ss.lib
+$(TOP_VIEWS)/cfp_top_tt.lib: export VIEWS_LIBS = $(call asap7_libs,TT) $(TILE_VIEWS)/cfp_tile_tt.lib
+$(TOP_VIEWS)/cfp_top_ff.lib: export VIEWS_LIBS = $(call asap7_libs,FF) $(TILE_VIEWS)/cfp_tile_ff.lib
+$(TOP_VIEWS)/cfp_top_%.lib: $(TOP_BUILD)/final.def $(TOP_VIEWS)/views.sdc flow/common/timing_model.tcl
+	$(call layout_script,flow/common/timing_model.tcl,$(TOP_VIEWS)/timing_model_$*.log)
+
 # placed top, the registers of the spine's units coloured (the top is synthesized flat, so its gates
 # carry no unit's name)
 TOP_UNITS = ahb:u_ahb_regs. crossings:u_cfg_cdc.,u_*_reset_sync. ingress:u_ingress. slice_ctrl:u_slice_ctrl. \
