@@ -110,7 +110,7 @@ was the last RTL change before freeze.
 On T15 and P15, flat timing between registers meets setup by 7.7 ps and hold
 by 17.6 ps at SS, and the paths across the tiles' boundary have 126.7 ps and
 97.9 ps; at FF the worst hold is 7.5 ps. Paths from and to the top's ports
-still show -16.4 ps flat: their
+still show -15.8 ps flat: their
 budgets count from the mean arrival at the top's own registers, and flattened
 the mean takes in the tiles' 251,616 registers too, which moves the reference
 later. The top's sign-off times them against its own registers.
@@ -164,7 +164,8 @@ toggling every cycle. On T15 and P15 that gives:
 The tile's worst drop is in one row at y = 47.8 µm, where the roots of the
 slice-parameter register's 24 gated clock branches stand side by side. That
 model counts them as switching every cycle, while their gates open once a
-slice. The sign-off command's own analysis of T15, at TT with the workload's
+slice. The top's worst is alike: two gated-clock roots side by side in the
+egress at (890.8, 189.0) µm. The sign-off command's own analysis of T15, at TT with the workload's
 activity and fed over the whole M6 straps, gives the tile 0.39% (2.7 mV). The
 miss of the project's check stands open.
 
