@@ -1264,7 +1264,9 @@ Resets
 rst_core_n and rst_fabric_n are asserted low, take effect asynchronously and
 are released through cfp_reset_sync, two flip-flops with asynchronous reset
 that are the only such flip-flops in the design. In test_mode the synchronizer
-output follows its input. Every other flip-flop has a synchronous reset or
+output follows its input. The bypass gates the raw reset with test_mode in a
+gate of its own, so that test_mode = 0 leaves the raw reset only on the
+synchronizers' clear pins. Every other flip-flop has a synchronous reset or
 none. rst_n reaches the tiles through one register stage in each column's
 spine segment.
 

@@ -19,6 +19,11 @@ module cfp_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : sync_q2;
+  // test_mode bypass. The raw reset's branch ends on a kept wire of its own, so that it is a
+  // gate of rst_in_n and test_mode alone, which test_mode = 0 holds at 1. Merged into the logic
+  // behind it, the bypass left a path from rst_in_n that a constant test_mode does not cut.
+  (* keep *) logic bypass_n;
+  assign bypass_n = ~(test_mode & rst_in_n);
+  assign rst_out_n = ~bypass_n | (~test_mode & sync_q2);
 
 endmodule
