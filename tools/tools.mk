@@ -44,7 +44,7 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
 # the same on at most SIM_THREADS threads, with the kit's cell models, whose delays are all zero
 SIM_THREADS ?= 4
-simulate_cells = $(call simulate,$(1),$(2),$(3)) --threads $(SIM_THREADS) -nospecify
+simulate_cells = $(call simulate,$(1),$(2),$(3)) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify
 
 # equivalence of a placed design with its RTL, in functional mode:
 # $(call equivalence,top,database,RTL files,clocks,synthesis stages,work folder)
