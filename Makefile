@@ -359,3 +359,8 @@ layout-targets-top: export TARGETS_SDC = constraints/cfp_top.func.sdc
 layout-targets-top: export TARGETS_SPEF = $(TOP_FINAL).spef
 layout-targets-top:
 	$(call layout_targets,cfp_top,top_timing_libs)
+
+# design review cases, each fix undone
+.PHONY: review-cases
+review-cases:
+	bash tests/review/run.sh

@@ -144,3 +144,14 @@ argument.
        0 and kept with the slice. STATUS.CFG_PENDING shows when the commit has
        reached clk_core.
      - +test=config
+
+For rows 12 to 15, ``make review-cases`` runs a copy of the RTL without the
+fix through the row's bench runs (``+test=stall`` for rows 12 and 13,
+``+test=reset_core`` and ``+test=reset_fabric`` for row 14, ``+test=config``
+for row 15), and each run ends in ``BENCH FAIL``. The first failing checks are
+"beat 5 of slice 2 accepted with 32 earlier prices undelivered" for row 12, a
+price of slice 0 with strike 2 where strike 0 was expected for row 13, and a
+first price of slice 0 that matches neither grid pair for row 15. For row 14,
+reset_core fails at "STATUS reads 00000000 during the core reset, expected
+CFG_PENDING = 1, CFG_VALID = 0" and reset_fabric at "CFG_PENDING still 1 after
+64 clk_fabric cycles".
