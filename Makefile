@@ -4,7 +4,7 @@ SEED ?= 1
 
 include flow/flow.mk
 
-.PHONY: all model cases unit unit-cordic unit-rotator unit-io unit-tile equiv-tile bench early ci signoff signoff-tile signoff-top own-checks handoff
+.PHONY: all model cases unit unit-cordic unit-rotator unit-io unit-tile equiv-tile bench early ci ci-bench-top ci-bench-tile ci-crossings-top signoff signoff-tile signoff-top own-checks handoff
 
 all: handoff
 
@@ -70,6 +70,10 @@ ci-bench-top:
 
 ci-bench-tile:
 	$(SIGNOFF) run signoff/cfp_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/cfp_tile.ci
+
+# the routed top's crossings, the reset synchronizers' bypass among them
+ci-crossings-top: final-top
+	$(SIGNOFF) run signoff/cfp_top.toml --only lock,crossings -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.crossings
 
 # the placed tile: constraints that match, no unconstrained endpoint, legal placement, supplies joined
 check-placed-tile: export CHECK_LIBS = $(ASAP7_SLOW_LIBS)
