@@ -65,17 +65,12 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_core_n] -to $core
 # on the nets that gate the two ports, so a transfer in that window is one that they count as made.
 set_max_delay 1875 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_gated
 set_false_path -hold -from [get_ports rst_core_n] -to $core_gated
-# The synchronous resets behind the synchronizers may take the assertion at any edge while the reset is
-# held, which is at least 24 core cycles.
-set_max_delay 22500 -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
 
-# fabric reset, the same three bounds in fabric cycles, the last over its 8 cycles of reset
+# fabric reset, the same bounds in fabric cycles
 set fabric_syncs [get_cells u_fabric_reset_sync.sync_q*]
 set fabric_gated [get_ports {ahb_hreadyout ahb_hresp}]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_fabric_n] -to $fabric_syncs
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_fabric_n] -to $fabric_gated
-set_max_delay 20000 -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
 
 # clk_core and clk_fabric are asynchronous. Every path between them ends in a synchronizer or in held data
