@@ -270,9 +270,13 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/cts.done $(TOP_ROUTE_HOOKS)
 
 eco-top: $(TOP_BUILD)/eco.done
 
+# At P17 the sign-off command read price_ready to u_egress.queue_count_q[2] 29 ps worse than this stage
+# did after its repair, so the top repairs with a wider margin.
+TOP_ECO_SETUP_MARGIN = 30
+
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/route.done flow/common/route_eco.tcl
 	rm -f $(call stage_files,$(TOP_WORK),cfp_top,6_*)
-	$(eco_exports) ECO_SLOW_LIBS="$(ASAP7_SLOW_LIBS) $(TILE_VIEWS)/cfp_tile_ss.lib" \
+	$(eco_exports) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLOW_LIBS="$(ASAP7_SLOW_LIBS) $(TILE_VIEWS)/cfp_tile_ss.lib" \
 	  ECO_FAST_LIBS="$(call asap7_libs,FF) $(TILE_VIEWS)/cfp_tile_ff.lib" \
 	  ECO_DONT_USE="$(ASAP7_DONT_USE)" LAYOUT_SDC=flow/cfp_top/flow.sdc \
 	  ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
