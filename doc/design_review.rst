@@ -134,7 +134,8 @@ argument.
      - Both lone resets are specified. After either, the handshake restarts,
        the fabric side resends N and U, and slice_ready stays low until the
        core has them.
-     - +test=reset_core, +test=reset_fabric, +test=config
+     - +test=reset_core, +test=reset_fabric, +test=reset_both, and the
+       first reset of every other run
    * - 15
      - A write of N followed by a write of U, with slices in flight, leaves it
        undefined which slice uses which grid, and one slice could see a new N
@@ -146,12 +147,20 @@ argument.
      - +test=config
 
 For rows 12 to 15, ``make review-cases`` runs a copy of the RTL without the
-fix through the row's bench runs (``+test=stall`` for rows 12 and 13,
-``+test=reset_core`` and ``+test=reset_fabric`` for row 14, ``+test=config``
-for row 15), and each run ends in ``BENCH FAIL``. The first failing checks are
-"beat 5 of slice 2 accepted with 32 earlier prices undelivered" for row 12, a
-price of slice 0 with strike 2 where strike 0 was expected for row 13, and a
-first price of slice 0 that matches neither grid pair for row 15. For row 14,
-reset_core fails at "STATUS reads 00000000 during the core reset, expected
-CFG_PENDING = 1, CFG_VALID = 0" and reset_fabric at "CFG_PENDING still 1 after
-64 clk_fabric cycles".
+fix through the row's bench runs (``+test=stall`` for rows 12 and 13, the runs
+named below for row 14, ``+test=config`` for row 15), and each run ends in
+``BENCH FAIL``. The first failing checks are "beat 5 of slice 2 accepted with
+32 earlier prices undelivered" for row 12, a price of slice 0 with strike 2
+where strike 0 was expected for row 13, and a first price of slice 0 that
+matches neither grid pair for row 15. Row 14 is undone in three ways. When the
+pair is sent only after a reset of both domains, reset_core fails at "STATUS
+reads 00000000 during the core reset, expected CFG_PENDING = 1, CFG_VALID = 0"
+and reset_fabric at "CFG_PENDING still 1 after 64 clk_fabric cycles". When
+slice_ready does not wait for the pair, with or without a core reset that
+clears the core's pair, all eight runs fail at their first reset. reset_both,
+which holds rst_fabric_n past rst_core_n there, fails at "slice_ready is not 0
+after the core reset while rst_fabric_n is still asserted", and the others at
+"slice_ready is not 0 3.721 ns after rst_fabric_n rose, before the resent pair
+can have reached the core". The cleared pair itself is never priced, because
+after a lone core reset the resent pair reaches the core before slice_ready
+can rise.

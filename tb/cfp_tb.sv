@@ -121,7 +121,10 @@ module cfp_tb;
   realtime core_reset_time;
   realtime fabric_reset_time;
   realtime fabric_release_time;
+  realtime core_release_time;
   int core_release_edges;
+  int fabric_edges_after_release;
+  int core_edges_after_fabric;
 
   // case files
   logic [143:0] beat_mem [MAX_BEATS];
@@ -337,8 +340,10 @@ module cfp_tb;
       fail("slice_ready or price_valid not forced to 0 when rst_core_n was asserted");
   end
 
-  always @(posedge rst_core_n)
+  always @(posedge rst_core_n) begin
+    core_release_time = $realtime;
     core_release_edges = 0;
+  end
 
   always @(negedge rst_fabric_n) begin
     fabric_reset_time = $realtime;
@@ -349,8 +354,11 @@ module cfp_tb;
   end
 
   always @(posedge rst_fabric_n) begin
+    fabric_release_time = $realtime;
     fabric_recovering = 1'b1;
     fabric_release_edges = 0;
+    fabric_edges_after_release = 0;
+    core_edges_after_fabric = 0;
   end
 
   always @(slice_ready or price_valid or price_data)
@@ -419,6 +427,7 @@ module cfp_tb;
       if (check_on && (slice_ready === 1'b1 || price_valid === 1'b1))
         fail($sformatf("slice_ready or price_valid is 1 at clk_core edge %0d after rst_core_n rose", core_release_edges));
     end
+    check_pair_hold();
     if (!rst_fabric_n) begin
       if (slice_valid && slice_ready)
         beats_in_fabric_reset++;
@@ -435,6 +444,28 @@ module cfp_tb;
       on_beat();
     if (!rst_core_n && source_beat != 0 && !source_random)
       source_beat = 0;
+  endfunction
+
+  // no pair reaches the core while the fabric side is in reset, once that reset has lasted the minimum
+  // length at the core's release. After rst_fabric_n rises the fabric logic acts from its second
+  // clk_fabric edge, and its request passes two clk_core flops before the core can load the pair.
+  function automatic void check_pair_hold();
+    bit fabric_held;
+    if (!check_on || !rst_core_n || test_mode)
+      return;
+    fabric_held = fabric_reset_time <= core_release_time - min_reset_ns + 0.001
+                  && (!rst_fabric_n || fabric_release_time >= core_release_time - 0.001);
+    if (!fabric_held)
+      return;
+    if (rst_fabric_n && fabric_edges_after_release >= 2)
+      core_edges_after_fabric++;
+    if (core_edges_after_fabric > 3 || slice_ready === 1'b0)
+      return;
+    if (!rst_fabric_n)
+      fail("slice_ready is not 0 after the core reset while rst_fabric_n is still asserted, before any grid pair can have reached the core");
+    else
+      fail($sformatf("slice_ready is not 0 %0.3f ns after rst_fabric_n rose, before the resent pair can have reached the core",
+                     $realtime - fabric_release_time));
   endfunction
 
   function automatic void check_price_hold();
@@ -601,6 +632,8 @@ module cfp_tb;
         fail("ahb_hreadyout or ahb_hresp is 1 while rst_fabric_n is asserted");
       return;
     end
+    if (fabric_edges_after_release < 2)
+      fabric_edges_after_release++;
     if (fabric_recovering) begin
       fabric_release_edges++;
       if (check_on && !test_mode && fabric_release_edges <= 2 && ahb_hreadyout !== 1'b0)
@@ -1542,7 +1575,7 @@ module cfp_tb;
     source_random = 1'b0;
     source_beat = 0;
     source_limit = 1;
-    note("both resets: from the random start");
+    note("both resets: from the random start, rst_fabric_n held after rst_core_n");
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
     // a transfer begun before the first reset means nothing to a slave that was never reset
@@ -1556,6 +1589,9 @@ module cfp_tb;
     #(min_reset_ns);
     ahb_issue(request(1'b0, REG_STATUS, 32'h0), ticket);
     rst_core_n = 1'b1;
+    // slice 0's beat 0 waits while the fabric side, still in reset, cannot send the core a pair
+    wait_core(40);
+    wait_until($realtime + odd_offset(4));
     rst_fabric_n = 1'b1;
     ahb_wait(ticket, value, resp_dummy);
     if (value[2:0] !== 3'b001)
@@ -1626,6 +1662,10 @@ module cfp_tb;
     fabric_release_edges = 0;
     held_data = '0;
     held_reset_time = 0;
+    core_release_time = 0;
+    fabric_release_time = 0;
+    fabric_edges_after_release = 0;
+    core_edges_after_fabric = 0;
     expect_q.delete();
     ahb_queue.delete();
     slice_valid = 1'b0;
