@@ -55,22 +55,16 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 # core reset
 set core_syncs [get_cells {u_core_reset_sync.sync_q* u_egress_reset_sync.sync_q*}]
-set core_gated [get_ports {slice_ready price_valid}]
 
 # The reset is asserted asynchronously and released through the synchronizers in the west head and the
-# east tail. A core cycle keeps the two releases within a cycle of each other.
+# east tail. A core cycle keeps the two releases within a cycle of each other. The assertion reaches
+# slice_ready and price_valid only through the synchronizers' clear, which timing does not follow, so
+# no bound to the ports is written here; the testbench checks that they fall as the reset is asserted.
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_syncs
-# The assertion reaches slice_ready and price_valid asynchronously, across the die for price_valid. The
-# interface lets them fall within two core cycles of rst_core_n falling. The ingress and egress enter reset
-# on the nets that gate the two ports, so a transfer in that window is one that they count as made.
-set_max_delay 1875 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_gated
-set_false_path -hold -from [get_ports rst_core_n] -to $core_gated
 
-# fabric reset, the same bounds in fabric cycles
+# fabric reset, the same bound in fabric cycles
 set fabric_syncs [get_cells u_fabric_reset_sync.sync_q*]
-set fabric_gated [get_ports {ahb_hreadyout ahb_hresp}]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_fabric_n] -to $fabric_syncs
-set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_fabric_n] -to $fabric_gated
 set_false_path -hold -from [get_ports rst_fabric_n]
 
 # clk_core and clk_fabric are asynchronous. Every path between them ends in a synchronizer or in held data

@@ -52,8 +52,11 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Clock buffers in SLVT: in RVT, the tile's tree took 342 to 364 ps at SS, and the top's, balanced
 # against it, 866 to 891 ps, whose 10% of variation the port budgets pay.
+# Sink clusters are bounded: unclustered, P17 hung 563 registers of column 5 and the egress on one leaf
+# buffer, 89 ps of clock slew at TT against the limit of 60.
 export CTS_ARGS = -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export LAYOUT_SDC = $(PROJECT_ROOT)/flow/cfp_top/flow.sdc
 export HOLD_SLACK_MARGIN = 10
