@@ -169,6 +169,13 @@ egress at (890.8, 189.0) µm. The sign-off command's own analysis of T15, at TT 
 activity and fed over the whole M6 straps, gives the tile 0.39% (2.7 mV). The
 miss of the project's check stands open.
 
+The tile's tree takes a BUFx24 root for each of its 233 gated clocks. A probe
+of T15's flow with BUFx12f roots (not committed) met timing as well (+19.9 ps
+of setup before the last repair stage, against +17.9 ps) and took the tile's
+drop in that check to 1.58% on VDD and 1.76% on VSS, at 47.6 mW against
+49.9 mW. That is still over 1%, so the grid itself or the spacing of the
+gated roots has to change too, and neither was tried.
+
 Not checked here
 ================
 

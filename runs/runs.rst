@@ -7,9 +7,9 @@ T1 to T11 and P1 to P11 stopped after detailed placement and were timed with
 ideal clocks and placement parasitics. The routed runs give the flow's slack
 with propagated clocks: at global routing for T12 and T13, after the clock
 tree for P12, from the extracted layout ahead of the last repair stage for T14,
-T15, P14 and P15, and from the sign-off command's slack check for P13. Overflow is the
+T15 and P14 to P18, and from the sign-off command's slack check for P13. Overflow is the
 count of routing-grid edges over the global router's adjusted capacity at its
-end, all of them with free tracks left; DRC is the detailed router's count at
+end, with free tracks left unless the row says otherwise; DRC is the detailed router's count at
 its end. n.r. marks a figure that the run did not record. Area is the cell
 area (taps and fill aside) in µm², or its share of the core. "edits" are
 uncommitted steps between the commits named. The records below give the
@@ -329,13 +329,44 @@ failing paths, the diagnosis and the fix.
      - 0
      - 7,162 in the spine
      - on T15; top flip-flops behind each tile's chain; the last repair stage reroutes 395 nets; sign-off setup +6.1, hold +9.5
+   * - P16
+     - top, 9254d3c
+     - GDS
+     - +40.5
+     - 0.0
+     - +8.2
+     - 1,500
+     - 0
+     - 6,938 in the spine
+     - reset bypass as a gate of its own; sign-off crossings pass, three reset bounds match no path
+   * - P17
+     - top, 75912c0
+     - GDS
+     - +5.8
+     - 0.0
+     - +10.3
+     - 2
+     - 0
+     - 6,901 in the spine
+     - reset bounds dropped; last repair stage at a 30 ps margin; sign-off setup +12.7, hold +10.1; the 2 overflowing edges had no free track, and detailed routing ended clean
+   * - P18
+     - top, 3d5c453
+     - GDS
+     - −7.8
+     - −2,455
+     - −3.1
+     - 1
+     - 0
+     - 6,880 in the spine
+     - sink clusters of 30 and 60 µm in the top's tree; 490 hold buffers in the last repair stage; sign-off setup +1.6, hold +1.8; the overflowing edge had no free track, and detailed routing ended clean
 
 Records:
 
 * ``tile_adders.rst``: runs T1 to T11.
 * ``top_reset_and_egress.rst``: runs P1 to P11.
 * ``first_routing.rst``: runs T12 to T15 and P12 to P15.
+* ``reset_crossing.rst``: runs P16 to P18.
 
 Pictures: ``tile_placed.png`` (T11) and ``top_placed.png`` (P11), cells
 coloured by unit; ``tile_routed.png`` (T15, M3 to M6) and ``top_routed.png``
-(P15, M4 to M7), the metal of the GDS.
+(P18, M4 to M7), the metal of the GDS.
