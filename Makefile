@@ -101,7 +101,7 @@ signoff-top: signoff-tile final-top
 
 ROUTED_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
 OWN_CHECKS = scan-shift-tile scan-shift-top four-state flat-timing-tile flat-timing ir-drop-tile ir-drop-top \
-  layout-targets-tile layout-targets-top
+  layout-targets-tile layout-targets-top reset-assertion-top
 
 own-checks: final-top
 	@failed=""; \
@@ -368,3 +368,18 @@ layout-targets-top:
 .PHONY: review-cases
 review-cases:
 	bash tests/review/run.sh
+
+# The reset assertion's bound at the gated ports (Interface, Resets), timed through the synchronizers'
+# clear at SS on the routed top. RESET_BOUNDS lists input:output:ps.
+RESET_TOP_BOUNDS = rst_core_n:slice_ready:1875 rst_core_n:price_valid:1875 \
+  rst_fabric_n:ahb_hreadyout:2500 rst_fabric_n:ahb_hresp:2500
+.PHONY: reset-assertion-top
+reset-assertion-top: export RESET_LIBS = $(call top_timing_libs,SS)
+reset-assertion-top: export RESET_ODB = $(TOP_FINAL).odb
+reset-assertion-top: export RESET_SDC = constraints/cfp_top.func.sdc
+reset-assertion-top: export RESET_SPEF = $(TOP_FINAL).spef
+reset-assertion-top: export RESET_BOUNDS = $(RESET_TOP_BOUNDS)
+reset-assertion-top: export RESET_REPORT = $(TARGETS)/cfp_top_reset_assertion.rpt
+reset-assertion-top:
+	mkdir -p $(TARGETS)
+	$(call layout_script,scripts/reset_assertion.tcl,$(TARGETS)/cfp_top_reset_assertion.log)
