@@ -365,7 +365,7 @@ Records:
 * ``tile_adders.rst``: runs T1 to T11.
 * ``top_reset_and_egress.rst``: runs P1 to P11.
 * ``first_routing.rst``: runs T12 to T15 and P12 to P15.
-* ``reset_crossing.rst``: runs P16 to P18.
+* ``reset_crossing.rst``: runs P16 to P18; ``signoff_cfp_top_p18.txt`` holds P18's sign-off output as far as it had run.
 
 Pictures: ``tile_placed.png`` (T11) and ``top_placed.png`` (P11), cells
 coloured by unit; ``tile_routed.png`` (T15, M3 to M6) and ``top_routed.png``
