@@ -369,6 +369,13 @@ layout-targets-top:
 review-cases:
 	bash tests/review/run.sh
 
+# the top's surviving mutants: how often two of them change a result in the model, and each applied
+# to the tile alone and probed with the tile bench
+.PHONY: survivor-probe
+survivor-probe:
+	$(PYTHON) model/probe_survivors.py
+	bash tests/survivors/run.sh
+
 # The reset assertion's bound at the gated ports (Interface, Resets), timed through the synchronizers'
 # clear at SS on the routed top. RESET_BOUNDS lists input:output:ps.
 RESET_TOP_BOUNDS = rst_core_n:slice_ready:1875 rst_core_n:price_valid:1875 \
