@@ -33,7 +33,9 @@ module cfp_csa_tree #(
 
   localparam int LEVELS = level_count();
 
-  wire [WIDTH-1:0] level_rows [LEVELS+1][ROWS];
+  // The simulator is told to split the array into its elements: held as one variable, each level reads
+  // the level before it in the same array, which it can only settle as a loop in every evaluation.
+  wire [WIDTH-1:0] level_rows [LEVELS+1][ROWS] /*verilator split_var*/;
 
   for (genvar r = 0; r < ROWS; r++) begin : gen_input
     assign level_rows[0][r] = rows[r];
