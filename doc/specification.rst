@@ -1179,7 +1179,11 @@ the prices leave on the east edge.
 Outlines at RTL freeze
 ----------------------
 
-The RTL was frozen at commit 023366c, its last change. At 57% starting
+The RTL was frozen at commit 023366c. Two later changes, each with its reason
+in its commit, leave the function and these outlines as they were: the reset
+synchronizer's bypass (9254d3c) and a simulator directive in the carry-save
+tree (558f5c7), whose synthesized netlists are byte-identical to those before
+it. At 57% starting
 utilization its cells give the outlines below, which join the targets. The
 tile's 59,778 cells take 10,796.0 µm² with their scan flip-flops, and its core
 keeps 1.08 µm to the die edge on every side. The top's die holds eight columns

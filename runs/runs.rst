@@ -365,7 +365,15 @@ Records:
 * ``tile_adders.rst``: runs T1 to T11.
 * ``top_reset_and_egress.rst``: runs P1 to P11.
 * ``first_routing.rst``: runs T12 to T15 and P12 to P15.
-* ``reset_crossing.rst``: runs P16 to P18; ``signoff_cfp_top_p18.txt`` holds P18's sign-off output as far as it had run.
+* ``reset_crossing.rst``: runs P16 to P18.
+
+T15 and P18 were built again at commit 558f5c7, whose RTL change is a
+simulator directive: both synthesized netlists are byte-identical to those
+before it, the tile's routed DEF has the hash that its sign-off report gave
+before (e78bc9e8…), and the project's own checks of the rebuilt top give
+P18's figures again. The sign-off runs of 558f5c7 are in
+``signoff_cfp_tile.txt`` and ``signoff_cfp_top.txt``, with their reports
+in ``signoff_cfp_tile.json`` and ``signoff_cfp_top.json``.
 
 Pictures: ``tile_placed.png`` (T11) and ``top_placed.png`` (P11), cells
 coloured by unit; ``tile_routed.png`` (T15, M3 to M6) and ``top_routed.png``
