@@ -21,3 +21,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 57% starting utilization of the frozen tile's cells, aspect 1:1.5
+[[goal]]
+figure = "die_area_um2"
+max = 19575.1

@@ -65,3 +65,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_slice_cycles"
 max = 720
+
+# die at RTL freeze: two rows of eight frozen tiles about the spine, channels within 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 364608.0
