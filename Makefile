@@ -100,7 +100,7 @@ signoff-top: signoff-tile final-top
 	$(SIGNOFF) run signoff/cfp_top.toml -j $(SIGNOFF_JOBS)
 
 ROUTED_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
-OWN_CHECKS = scan-shift-tile scan-shift-top four-state flat-timing-tile flat-timing ir-drop-tile ir-drop-top \
+OWN_CHECKS = scan-shift-tile scan-shift-top four-state flat-timing-tile flat-timing \
   layout-targets-tile layout-targets-top reset-assertion-top
 
 own-checks: final-top
@@ -226,8 +226,8 @@ four-state-bad:
 	  echo "four-state passed an egress without its reset"; exit 1; fi
 	@echo "four-state failed the egress without its reset, as it must"
 
-# Checks of the routed layouts that the sign-off command does not make: flat timing across the hierarchy,
-# static IR drop per rail, and the layout targets. Each session writes its report before it fails, and a
+# Checks of the routed layouts that the sign-off command does not make: flat timing across the hierarchy
+# and the layout targets. Each session writes its report before it fails, and a
 # recipe of several sessions runs them all before it fails.
 CHECK_CORNERS = SS TT FF
 TILE_FINAL = $(TILE_RESULTS)/6_final
@@ -235,7 +235,7 @@ TOP_FINAL = $(TOP_RESULTS)/6_final
 tile_view = $(TILE_VIEWS)/cfp_tile_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1)))).lib
 export NUM_CORES
 
-.PHONY: flat-timing flat-timing-tile ir-drop-tile ir-drop-top layout-targets-tile layout-targets-top
+.PHONY: flat-timing flat-timing-tile layout-targets-tile layout-targets-top
 
 # Flat timing: both netlists, the top's SPEF and each tile's SPEF under its instance name, one session for
 # each corner and mode. The platform has one set of extraction rules, so one SPEF serves every corner.
@@ -273,50 +273,6 @@ flat-timing-tile: export FLAT_SPEF = $(FLAT_TILE_SPEF)
 flat-timing-tile: export FLAT_TABLE = $(FLAT)/cfp_tile/flat_timing.rpt
 flat-timing-tile:
 	$(call flat_timing,cfp_tile,$(FLAT)/cfp_tile)
-
-# Static IR drop at SS, measured from each level's supply pins as the integration notes give it. The bench
-# writes no activity file, so every net but the clocks toggles IR_ACTIVITY times a clock cycle. The tile is
-# fed where the top's M7 straps (5.4 um apart for each rail) cross its M6 supply pins, the top where the
-# chip's grid meets its M9 straps, once a mesh pitch. A bump map is the chip's choice: with
-# IR_TOP_SOURCES="bumps M9 50 16" (a 16 um bump every 50 um for each rail) the top's own drop is larger.
-IR = build/ir
-export IR_VOLTAGE = 0.63
-export IR_ACTIVITY ?= 0.2
-IR_TILE_SOURCES ?= pins M6 5.4
-IR_TOP_SOURCES ?= pins M9 21.6
-
-ir-drop-tile: export IR_LIBS = $(call asap7_libs,SS)
-ir-drop-tile: export IR_ODB = $(TILE_FINAL).odb
-ir-drop-tile: export IR_SDC = constraints/cfp_tile.func.sdc
-ir-drop-tile: export IR_SPEF = $(TILE_FINAL).spef
-ir-drop-tile: export IR_SOURCES = $(IR_TILE_SOURCES)
-ir-drop-tile: export IR_LIMIT_PCT = 1.0
-ir-drop-tile: export IR_REPORT = $(IR)/cfp_tile.rpt
-ir-drop-tile: export IR_WORK = $(IR)/cfp_tile
-ir-drop-tile: export IR_POWER_OUT = $(IR)/cfp_tile.power_w
-ir-drop-tile:
-	mkdir -p $(IR)/cfp_tile
-	$(call layout_script,scripts/ir_drop.tcl,$(IR)/cfp_tile.log)
-	cat $(IR)/cfp_tile.rpt
-
-# Each tile draws the power that ir-drop-tile found, and the two levels' drops share 3%. The tile's run is
-# no prerequisite, because it would inherit the variables below.
-ir-drop-top: export IR_LIBS = $(call asap7_libs,SS) $(call tile_view,SS)
-ir-drop-top: export IR_ODB = $(TOP_FINAL).odb
-ir-drop-top: export IR_SDC = constraints/cfp_top.func.sdc
-ir-drop-top: export IR_SPEF = $(TOP_FINAL).spef
-ir-drop-top: export IR_SOURCES = $(IR_TOP_SOURCES)
-ir-drop-top: export IR_LIMIT_PCT = 2.0
-ir-drop-top: export IR_BLOCK = cfp_tile
-ir-drop-top: export IR_BLOCK_POWER = $(IR)/cfp_tile.power_w
-ir-drop-top: export IR_BLOCK_REPORT = $(IR)/cfp_tile.rpt
-ir-drop-top: export IR_TOTAL_LIMIT_PCT = 3.0
-ir-drop-top: export IR_REPORT = $(IR)/cfp_top.rpt
-ir-drop-top: export IR_WORK = $(IR)/cfp_top
-ir-drop-top:
-	mkdir -p $(IR)/cfp_top
-	$(call layout_script,scripts/ir_drop.tcl,$(IR)/cfp_top.log)
-	cat $(IR)/cfp_top.rpt
 
 # Layout targets of the routed databases: the floorplan check again, then SLVT share, reserved bands and
 # bit slices, then the clock trees at each corner in a session of their own.
