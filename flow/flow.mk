@@ -79,7 +79,7 @@ $(TILE_BUILD)/placed.def: $(TILE_LAYOUT_INPUTS)
 
 # Clock tree, routing and GDS. Each stage's database stays in the flow's results folder, and a stage
 # whose own scripts changed is removed with every later one, so that the flow restarts from it.
-TILE_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TILE_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/gated_roots.tcl
 TILE_ROUTE_HOOKS = flow/cfp_tile/config.mk
 stage_files = $(foreach folder,results logs reports,$(wildcard $(addprefix $(1)/$(folder)/asap7/$(2)/base/,$(3))))
 
@@ -250,7 +250,7 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v
 	$(call layout_script,flow/common/placed_report.tcl,$(TOP_BUILD)/placed_report.log)
 	$(call layout_script,flow/common/write_def.tcl,$(TOP_BUILD)/placed_def.log)
 
-TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/gated_roots.tcl
 TOP_ROUTE_HOOKS = flow/cfp_top/config.mk flow/common/layer_rc.tcl
 
 .PHONY: cts-top route-top final-top

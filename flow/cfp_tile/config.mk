@@ -48,6 +48,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+# a gated clock's root: the smallest buffer within the slew that the tree builder's own roots reached at SS
+export GATED_ROOT_SLEW_PS = 45
 export LAYOUT_SDC = $(PROJECT_ROOT)/flow/cfp_tile/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -5,6 +5,8 @@ set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/common/gated_roots.tcl
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
