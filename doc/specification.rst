@@ -1135,11 +1135,17 @@ again. That gives about 5,500 µm² of cells and 9,600 µm² of outline. The fir
 synthesis fixes both.
 
 All signal pins lie on the edge that faces the spine, the south edge in R0, on
-M5 and M3. From that edge inward the tile holds the port registers, slice
-parameters, sequencer and accumulators, then the context register file across
-the middle, so that its read buses reach both units. Beyond it lie the CORDIC
-bit-slice array on one side and the multiply-add and strike rotator on the
-other.
+M5 and M3. The CORDIC bit-slice array is placed on its sites in the north-west.
+The other units are placed by the placer without guides (runs/tile_placed.png).
+The strike rotator and the accumulators lie along the pins, the slice
+parameters, node generator and sequencer between them and the CORDIC, the
+multiply-add on the east side of the middle, and the context register file in
+the north-east, between the multiply-add and the CORDIC.
+
+The register file was first planned across the middle, with the CORDIC and
+the multiply-add beyond it. Held there by a region during global placement,
+it cut the tile in two, and global routing failed with 18% of the die above
+capacity (runs/floorplan_guides.rst), so no unit is guided.
 
 The CORDIC array has one column per bit: x and y interleaved, then the angle,
 58 columns at about 0.45 µm pitch. A scan flip-flop is 1.35 µm wide, so a
@@ -1162,12 +1168,22 @@ Top
 The tiles stand in two rows of eight, R0 in the north row and MX in the south
 row, so that all pins face the central spine. Tile t sits in column t/2
 (rounded down, west to east) and row t mod 2 (0 north). Columns are 10 µm
-apart, within the 12 µm limit. The spine runs west to east. Its west head holds
-the AHB slave, the crossings, the reset synchronizers and the ingress, each
+apart, within the 12 µm limit. The spine runs west to east. The AHB slave, the
+crossings and the reset synchronizers stand in the west head, and the ingress
+fills the head by the spine and runs on into the spine's first column. Each
 column's segment holds that column's broadcast and reduction stages and the
-re-registered reset, and the east tail holds the egress. Buses that cross a
-whole row run on the reserved M6 bands over the tiles, with their registers
-and repeaters in the channels and the spine.
+re-registered reset. The egress lies along the spine over columns 5 to 7, next
+to the reduction stages that feed it, and its reset synchronizer stands at the
+east end by the price pins (runs/top_placed.png). Buses that cross a whole row
+run on the reserved M6 bands over the tiles, with their registers and
+repeaters in the channels and the spine.
+
+The ingress was first planned in the west head and the egress in the east
+tail. The head and the tail are 20 µm wide, and a unit held there by a region
+spreads about 35 µm above and below the spine, so that its wires all pass the
+10 µm gap at the corner of the first or last tile column. Global routing
+failed at those corners, with the head and tail guided and with the tail
+alone (runs/floorplan_guides.rst), so no unit is guided.
 
 Signals route up to M7. The power grid is an M8 and M9 mesh, joined by M7
 straps to each tile's M6 straps. The first estimate of an 80 µm by 120 µm tile gave a die of
