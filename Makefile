@@ -75,12 +75,24 @@ ci-bench-tile:
 ci-crossings-top: final-top
 	$(SIGNOFF) run signoff/cfp_top.toml --only lock,crossings -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.crossings
 
-# the placed tile: constraints that match, no unconstrained endpoint, legal placement, supplies joined
+# The placed tile: constraints that match, no unconstrained endpoint, legal placement and supplies joined.
+# With CHECK_PLACED_NEEDS empty, the placed database is checked as it stands and is not remade.
+CHECK_PLACED_NEEDS ?= place-tile
+
 check-placed-tile: export CHECK_LIBS = $(ASAP7_SLOW_LIBS)
 check-placed-tile: export CHECK_ODB = $(TILE_RESULTS)/3_place.odb
 check-placed-tile: export CHECK_SDC = constraints/cfp_tile.func.sdc
-check-placed-tile: place-tile
+check-placed-tile: $(CHECK_PLACED_NEEDS)
 	$(call layout_script,flow/common/placed_checks.tcl,$(TILE_BUILD)/placed_checks.log)
+
+# the floorplan and scan targets of the placed tile by themselves, which the placement's own rule also checks
+check-floorplan-tile: export CHECK_ODB = $(TILE_RESULTS)/3_place.odb
+check-floorplan-tile: export CHECK_TARGETS = flow/cfp_tile/targets.tcl
+check-floorplan-tile: export CHECK_FLOW_CONFIG = flow/cfp_tile/config.mk
+check-floorplan-tile: export CHECK_SITES = $(TILE_RESULTS)/bitslice_sites.tsv
+check-floorplan-tile: export CHECK_REPORT = $(TILE_BUILD)/floorplan_check.rpt
+check-floorplan-tile: $(CHECK_PLACED_NEEDS)
+	$(call layout_script,scripts/check_floorplan.tcl,$(TILE_BUILD)/floorplan_check.log)
 
 early: early-tile early-top
 
@@ -319,11 +331,6 @@ layout-targets-top: export TARGETS_SDC = constraints/cfp_top.func.sdc
 layout-targets-top: export TARGETS_SPEF = $(TOP_FINAL).spef
 layout-targets-top:
 	$(call layout_targets,cfp_top,top_timing_libs)
-
-# design review cases, each fix undone
-.PHONY: review-cases
-review-cases:
-	bash tests/review/run.sh
 
 # the top's surviving mutants: how often two of them change a result in the model, and each applied
 # to the tile alone and probed with the tile bench

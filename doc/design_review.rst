@@ -146,21 +146,12 @@ argument.
        reached clk_core.
      - +test=config
 
-For rows 12 to 15, ``make review-cases`` runs a copy of the RTL without the
-fix through the row's bench runs (``+test=stall`` for rows 12 and 13, the runs
-named below for row 14, ``+test=config`` for row 15), and each run ends in
-``BENCH FAIL``. The first failing checks are "beat 5 of slice 2 accepted with
-32 earlier prices undelivered" for row 12, a price of slice 0 with strike 2
-where strike 0 was expected for row 13, and a first price of slice 0 that
-matches neither grid pair for row 15. Row 14 is undone in three ways. When the
-pair is sent only after a reset of both domains, reset_core fails at "STATUS
-reads 00000000 during the core reset, expected CFG_PENDING = 1, CFG_VALID = 0"
-and reset_fabric at "CFG_PENDING still 1 after 64 clk_fabric cycles". When
-slice_ready does not wait for the pair, with or without a core reset that
-clears the core's pair, all eight runs fail at their first reset. reset_both,
-which holds rst_fabric_n past rst_core_n there, fails at "slice_ready is not 0
-after the core reset while rst_fabric_n is still asserted", and the others at
-"slice_ready is not 0 3.721 ns after rst_fabric_n rose, before the resent pair
-can have reached the core". The cleared pair itself is never priced, because
-after a lone core reset the resent pair reaches the core before slice_ready
-can rise.
+For rows 12 to 15, each fix undone is a fault of the top's sign-off
+configuration (``signoff/cfp_top.toml``), with its patch in ``tests/faults/``.
+The sign-off faults check applies each patch to a copy of the project, and the
+fault counts as caught only when the bench, which passes on the design as it
+stands, fails there. Row 14 is undone in three ways: the pair is sent only
+after a reset of both domains, slice_ready does not wait for the pair, and the
+same with a core reset that clears the core's pair. The cleared pair itself is
+never priced, because after a lone core reset the resent pair reaches the core
+before slice_ready can rise.

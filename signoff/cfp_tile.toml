@@ -52,3 +52,47 @@ reason = "the tile gives a fused operation's second product only NONE, CONJ_B, C
 module = "cfp_tile"
 text = ["if (cordic_scaled) begin"]
 reason = "cordic_op holds only codes that the sequencer issues to the CORDIC (LU, LD2, TDV, DS, E, LQ, G, FIN, the prologue operations 18 to 23 and 26, and KLOG), or 0 when nothing issues. Every one of these that reaches the default arm is a scaled logarithm (18 to 23)"
+
+# the project's own checks, each on one damaged input
+[[fault]]
+name = "scan_shift_enable_tied"
+build = "make --no-print-directory build/scan/cfp_tile_place.v && python3 scripts/scan_shift.py mutate --top cfp_tile --netlist build/scan/cfp_tile_place.v --platform $FLOW_HOME/platforms/asap7 --chain 1 --position 1000 --kind enable --output build/scan/cfp_tile_enable.v && mv build/scan/cfp_tile_enable.v build/scan/cfp_tile_place.v"
+command = "make --no-print-directory scan-shift-tile"
+says = "scan shift: FAIL, 4 chains of cfp_tile"
+needs = ["build/cfp_tile/orfs/results/asap7/cfp_tile/base/3_place.odb"]
+
+[[fault]]
+name = "four_state_psum_valid_reset"
+build = '''sed -i "/psum_valid  <= 1'b0;/d" rtl/cfp_strike_acc.sv && ! grep -q "psum_valid  <= 1'b0;" rtl/cfp_strike_acc.sv'''
+command = "make --no-print-directory four-state-tile"
+says = "four-state: FAIL"
+
+[[fault]]
+name = "placed_checks_unmatched_port"
+build = "sed -i 's/get_ports scan_en]/get_ports scan_enable]/' constraints/cfp_tile.func.sdc && grep -q scan_enable constraints/cfp_tile.func.sdc"
+command = "make --no-print-directory check-placed-tile CHECK_PLACED_NEEDS="
+says = "placed checks: FAIL"
+needs = ["build/cfp_tile/orfs/results/asap7/cfp_tile/base/3_place.odb"]
+
+[[fault]]
+name = "floorplan_routing_layer"
+build = "sed -i 's/^export MAX_ROUTING_LAYER = M6$/export MAX_ROUTING_LAYER = M7/' flow/cfp_tile/config.mk && grep -q 'MAX_ROUTING_LAYER = M7' flow/cfp_tile/config.mk"
+command = "make --no-print-directory check-floorplan-tile CHECK_PLACED_NEEDS="
+says = "floorplan check: FAIL (1 failed)"
+needs = ["build/cfp_tile/orfs/results/asap7/cfp_tile/base/3_place.odb"]
+
+[[fault]]
+name = "flat_timing_short_period"
+build = "sed -i 's/-period 937.5 /-period 900 /' constraints/cfp_tile.func.sdc && grep -q -- '-period 900 ' constraints/cfp_tile.func.sdc"
+command = "make --no-print-directory flat-timing-tile CHECK_CORNERS=SS FLAT_MODES=func"
+says = "FAIL negative register_setup slack"
+release = true
+needs = ["build/cfp_tile/orfs/results/asap7/cfp_tile/base/6_final.v", "build/cfp_tile/orfs/results/asap7/cfp_tile/base/6_final.spef"]
+
+[[fault]]
+name = "layout_targets_bitslice_site"
+build = '''sites=build/cfp_tile/orfs/results/asap7/cfp_tile/base/bitslice_sites.tsv && awk -F'\t' -v OFS='\t' 'NR == 2 { $2 += 20000 } { print }' $sites > $sites.moved && mv $sites.moved $sites'''
+command = "make --no-print-directory layout-targets-tile CHECK_CORNERS=SS"
+says = "layout targets (layout): FAIL (1 failed)"
+release = true
+needs = ["build/cfp_tile/orfs/results/asap7/cfp_tile/base/6_final.odb", "build/cfp_tile/orfs/results/asap7/cfp_tile/base/6_final.spef"]

@@ -121,3 +121,37 @@ reason = "the tile gives a fused operation's second product only NONE, CONJ_B, C
 module = "cfp_tile"
 text = ["if (cordic_scaled) begin"]
 reason = "cordic_op holds only codes that the sequencer issues to the CORDIC (LU, LD2, TDV, DS, E, LQ, G, FIN, the prologue operations 18 to 23 and 26, and KLOG), or 0 when nothing issues. Every one of these that reaches the default arm is a scaled logarithm (18 to 23)"
+
+# design review rows 12 to 15, each fix undone
+[[fault]]
+patch = "tests/faults/review_row12_admission.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/review_row13_skid_depth.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/review_row14_lone_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/review_row14_pair_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/review_row14_ready_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/review_row15_grid_pair.patch"
+fails = "bench"
+
+# reset assertion at the gated ports, with rst_core_n arriving 2 ns late
+[[fault]]
+name = "reset_assertion_late"
+build = "printf 'set_input_delay 2000 -clock clk_core [get_ports rst_core_n]\\n' >> constraints/cfp_top.func.sdc"
+command = "make --no-print-directory reset-assertion-top"
+says = "reset assertion: FAIL (2 failed)"
+release = true
+needs = ["build/cfp_top/orfs/results/asap7/cfp_top/base/6_final.odb", "build/cfp_top/orfs/results/asap7/cfp_top/base/6_final.spef"]
