@@ -127,20 +127,118 @@ own-checks: final-top
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-# hand-off: each level's GDS, netlist, SPEF, constraints, abstract and timing views
+# Hand-off: every view of both levels for the chip, in build/handoff, and the manifest in runs/. Each entry
+# is the view's name, the file it is copied from and the target that makes that file. The final netlist
+# holds the same instances as the one that the sign-off writes from final.def and simulates, and one
+# SPEF serves SS, TT and FF, since the kit has one set of extraction rules.
 HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff_work
+HANDOFF_MANIFEST = runs/handoff_manifest.rst
+HANDOFF_VIEWS = \
+  cfp_tile.gds:$(TILE_BUILD)/final.gds:final-tile \
+  cfp_top.gds:$(TOP_BUILD)/final.gds:final-top \
+  cfp_tile.lef:$(TILE_VIEWS)/cfp_tile.lef:views-tile \
+  $(foreach corner,ss tt ff,cfp_tile_$(corner).lib:$(TILE_VIEWS)/cfp_tile_$(corner).lib:views-tile) \
+  cfp_top.lef:$(TOP_VIEWS)/cfp_top.lef:views-top \
+  $(foreach corner,ss tt ff,cfp_top_$(corner).lib:$(TOP_VIEWS)/cfp_top_$(corner).lib:views-top) \
+  cfp_tile.v:$(TILE_RESULTS)/6_final.v:final-tile \
+  cfp_top.v:$(TOP_RESULTS)/6_final.v:final-top \
+  cfp_tile_synth.v:$(TILE_BUILD)/synth.v:synth-tile \
+  cfp_top_synth.v:$(TOP_BUILD)/synth.v:synth-top \
+  cfp_tile.spef:$(TILE_RESULTS)/6_final.spef:final-tile \
+  cfp_top.spef:$(TOP_RESULTS)/6_final.spef:final-top \
+  $(foreach level,cfp_tile cfp_top,$(foreach mode,func shift,$(level).$(mode).sdc:constraints/$(level).$(mode).sdc:handoff)) \
+  bitslice/bitslice.tcl:flow/cfp_tile/bitslice.tcl:handoff \
+  bitslice/regions.tcl:flow/cfp_tile/regions.tcl:handoff \
+  bitslice/bitslice_sites.tsv:$(TILE_RESULTS)/bitslice_sites.tsv:place-tile
+HANDOFF_REPORTS = bitslice/bitslice_place.rpt:$(TILE_RESULTS)/3_place.odb:handoff \
+  bitslice/bitslice_route.rpt:$(TILE_RESULTS)/6_final.odb:handoff
 
-handoff: views-tile views-top
-	mkdir -p $(HANDOFF)
-	cp $(TILE_VIEWS)/cfp_tile.lef $(TILE_VIEWS)/cfp_tile_ss.lib $(TILE_VIEWS)/cfp_tile_tt.lib $(TILE_VIEWS)/cfp_tile_ff.lib $(HANDOFF)/
-	cp $(TOP_VIEWS)/cfp_top.lef $(TOP_VIEWS)/cfp_top_ss.lib $(TOP_VIEWS)/cfp_top_tt.lib $(TOP_VIEWS)/cfp_top_ff.lib $(HANDOFF)/
-	for level in cfp_tile cfp_top; do \
-	  results=build/$$level/orfs/results/asap7/$$level/base; \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+# $(call handoff_bitslice,database,stage,report)
+define handoff_bitslice
+	BITSLICE_ODB=$(1) BITSLICE_SITES=$(TILE_RESULTS)/bitslice_sites.tsv BITSLICE_STAGE="$(2)" BITSLICE_REPORT=$(HANDOFF)/bitslice/$(3).rpt \
+	  $(call layout_script,scripts/handoff_bitslice.tcl,$(HANDOFF_WORK)/$(3).log)
+endef
+
+handoff: final-tile final-top views-tile views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/bitslice $(HANDOFF_WORK)
+	for view in $(HANDOFF_VIEWS); do \
+	  set -- $$(echo $$view | tr : ' '); \
+	  cp $$2 $(HANDOFF)/$$1 || exit 1; \
 	done
+	$(call handoff_bitslice,$(TILE_RESULTS)/3_place.odb,detailed placement,bitslice_place)
+	$(call handoff_bitslice,$(TILE_RESULTS)/6_final.odb,routing,bitslice_route)
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --out $(HANDOFF_MANIFEST) \
+	  $(foreach view,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS),--view $(view)) \
+	  --signoff runs/signoff_cfp_tile.json --signoff runs/signoff_cfp_top.json
+
+# Read-back of the views as the chip would read them, each part in a session of its own: the GDS, the
+# abstract against the routed DEF, the final netlist with its SPEF, and each Liberty against the abstract
+# and the netlist's ports, at SS also against the port budgets and the sign-off's slack at the ports.
+# The model's arcs read the port slack of 558f5c7 from 29 ps more optimistic to 62 ps more pessimistic
+# than the sign-off's flat timing, so the model may differ from it by up to 30 ps and 70 ps.
+HANDOFF_CHECK = build/handoff_check
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
+HANDOFF_CHECK_OUT ?= $(HANDOFF_CHECK)
+HANDOFF_TILE_PORTS = --port-clock '*=clk_core' --exclude clk_core --exclude scan_en
+HANDOFF_TOP_PORTS = --port-clock 'slice_*=clk_core' --port-clock 'price_*=clk_core' --port-clock 'ahb_*=clk_fabric'
+HANDOFF_TOP_GDS = --block cfp_tile --count 16
+
+.PHONY: handoff-check handoff-check-tile handoff-check-top handoff-check-bad
+
+# $(call handoff_check,level,LEFs beside the kit's,SS libraries beside the kit's,port clocks,GDS blocks)
+define handoff_check
+	mkdir -p $(HANDOFF_CHECK_OUT)
+	rm -f $(HANDOFF_CHECK_OUT)/$(1)_*
+	$(PYTHON) scripts/handoff_expect.py --config signoff/$(1).toml --run runs/signoff_$(1).json $(4) \
+	  --out $(HANDOFF_CHECK_OUT)/$(1)_expect.tcl
+	@status=0; \
+	export HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_CHECK_VIEWS) HANDOFF_EXPECT=$(HANDOFF_CHECK_OUT)/$(1)_expect.tcl \
+	  HANDOFF_PORTS=$(HANDOFF_CHECK_OUT)/$(1)_ports.txt HANDOFF_DERATE=0.05 HANDOFF_OPTIMISM_PS=30 HANDOFF_PESSIMISM_PS=70; \
+	$(PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_CHECK_VIEWS)/$(1).gds --top $(1) --run runs/signoff_$(1).json $(5) \
+	  --report $(HANDOFF_CHECK_OUT)/$(1)_gds.rpt > $(HANDOFF_CHECK_OUT)/$(1)_gds.log 2>&1 || status=1; \
+	HANDOFF_PART=abstract HANDOFF_LEFS="$(ASAP7_LEFS) $(2)" HANDOFF_DEF=build/$(1)/final.def \
+	  HANDOFF_REPORT=$(HANDOFF_CHECK_OUT)/$(1)_abstract.rpt \
+	  $(call layout_script,scripts/handoff_check.tcl,$(HANDOFF_CHECK_OUT)/$(1)_abstract.log) || status=1; \
+	HANDOFF_PART=netlist HANDOFF_LEFS="$(ASAP7_LEFS) $(2)" HANDOFF_LIBS="$(ASAP7_SLOW_LIBS) $(3)" \
+	  HANDOFF_REPORT=$(HANDOFF_CHECK_OUT)/$(1)_netlist.rpt \
+	  $(call layout_script,scripts/handoff_check.tcl,$(HANDOFF_CHECK_OUT)/$(1)_netlist.log) || status=1; \
+	$(foreach corner,SS TT FF,HANDOFF_PART=liberty HANDOFF_CORNER=$(corner) HANDOFF_LEFS=$(firstword $(ASAP7_LEFS)) \
+	  HANDOFF_REPORT=$(HANDOFF_CHECK_OUT)/$(1)_liberty_$(corner).rpt \
+	  $(call layout_script,scripts/handoff_check.tcl,$(HANDOFF_CHECK_OUT)/$(1)_liberty_$(corner).log) || status=1;) \
+	for part in gds abstract netlist liberty_SS liberty_TT liberty_FF; do \
+	  cat $(HANDOFF_CHECK_OUT)/$(1)_$$part.rpt 2>/dev/null || { echo "hand-off check $(1) $$part: FAIL (no report)"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+handoff-check: handoff-check-tile handoff-check-top
+
+handoff-check-tile:
+	$(call handoff_check,cfp_tile,,,$(HANDOFF_TILE_PORTS),)
+
+handoff-check-top:
+	$(call handoff_check,cfp_top,$(HANDOFF_CHECK_VIEWS)/cfp_tile.lef,$(HANDOFF_CHECK_VIEWS)/cfp_tile_ss.lib,$(HANDOFF_TOP_PORTS),$(HANDOFF_TOP_GDS))
+
+# Two damaged copies of the tile's views, which the check must fail: the SS Liberty without the pin
+# psum_valid, and the SPEF cut at half its length.
+handoff-check-bad:
+	for kind in liberty spef; do \
+	  rm -rf $(HANDOFF_CHECK)/bad/$$kind; \
+	  mkdir -p $(HANDOFF_CHECK)/bad/$$kind/views; \
+	  for view in $(HANDOFF)/cfp_tile*; do ln -s $(CURDIR)/$$view $(HANDOFF_CHECK)/bad/$$kind/views/; done; \
+	done
+	rm $(HANDOFF_CHECK)/bad/liberty/views/cfp_tile_ss.lib $(HANDOFF_CHECK)/bad/spef/views/cfp_tile.spef
+	$(PYTHON) scripts/handoff_damage.py --view $(HANDOFF)/cfp_tile_ss.lib --drop-pin psum_valid \
+	  --output $(HANDOFF_CHECK)/bad/liberty/views/cfp_tile_ss.lib
+	$(PYTHON) scripts/handoff_damage.py --view $(HANDOFF)/cfp_tile.spef --cut 0.5 \
+	  --output $(HANDOFF_CHECK)/bad/spef/views/cfp_tile.spef
+	for kind in liberty spef; do \
+	  if $(MAKE) --no-print-directory handoff-check-tile HANDOFF_CHECK_VIEWS=$(HANDOFF_CHECK)/bad/$$kind/views \
+	    HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/bad/$$kind; then echo "hand-off check passed a damaged view ($$kind)"; exit 1; fi; \
+	done
+	@echo "hand-off check failed both damaged views, as it must"
 
 # scan shift through every chain of the gate-level netlists, against each chain's traced length and polarity
 SCAN = build/scan

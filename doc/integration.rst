@@ -12,18 +12,198 @@ function, the configuration range and the accuracy are given in the
 specification. The ports and registers are specified in the interface
 description.
 
+The block is delivered as the layouts of commit 558f5c7, tile run T15 and top
+run P18, on which both levels' whole sign-off runs end in SIGNOFF PASS
+(``runs/signoff_cfp_tile.json``, ``runs/signoff_cfp_top.json``). Every figure
+below names the run that gave it. Figures of the sign-off runs are from
+558f5c7, and figures of the hand-off check are from ``make handoff-check`` on
+the views that ``make handoff`` wrote from those layouts.
 
-Clocks and resets
-=================
+
+Outline and pins
+================
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 20 48
+   :widths: 14 30 22 34
+
+   * - level
+     - outline (width × height)
+     - signal layers
+     - supply pins
+   * - cfp_top
+     - 1,028.484 µm × 354.510 µm
+     - M1 to M7
+     - VDD and VSS on M8 and M9
+   * - cfp_tile
+     - 114.534 µm × 170.910 µm
+     - M1 to M6
+     - VDD and VSS on M6
+
+The outlines are those of the specification (section Outlines at RTL
+freeze), and the abstracts, the routed DEFs, the GDS files and the sign-off
+runs agree on them (hand-off check, outline). The origin is the south-west
+corner, and the block is placed in R0.
+
+All signal pins of the top lie on its west and east edges, about the spine at
+mid-height, and alternate between M4 and M6. Along each edge the pins run from
+north to south in the order of the table, and within a bus from bit 0 in the
+north to the highest bit in the south. The heights are those of the pin
+centres above the south edge of the die (hand-off check, abstract, P18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 20 18
+
+   * - edge
+     - pins, north to south
+     - height
+     - layers
+   * - west
+     - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0],
+       ahb_hburst[2:0], ahb_hprot[3:0], ahb_hmastlock, ahb_hready,
+       ahb_hwdata[31:0], ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+     - 202.2 to 184.3 µm
+     - M4, M6
+   * - west
+     - clk_fabric, rst_fabric_n, clk_core, rst_core_n, scan_en, test_mode
+     - 184.2 to 183.2 µm
+     - M4, M6
+   * - west
+     - slice_valid, slice_ready, slice_last, slice_tag[7:0],
+       slice_strikes[4:0], slice_data[127:0]
+     - 183.0 to 155.5 µm
+     - M4, M6
+   * - west
+     - scan_in[16:0]
+     - 155.4 to 152.3 µm
+     - M4, M6
+   * - east
+     - price_valid, price_ready, price_data[63:0]
+     - 185.1 to 172.6 µm
+     - M4, M6
+   * - east
+     - scan_out[16:0]
+     - 172.5 to 169.4 µm
+     - M4, M6
+
+The abstract of the top obstructs M1 to M9 over the whole outline, so the
+chip routes nothing over the block and reaches it only at its pins.
+
+The tile
+--------
+
+The tile abstract describes the rectangle above, which uses M1 to M6. All its
+131 signal pins lie on the south edge, which faces the spine in R0, alternating
+between M3 and M5, from west to east in this order: scan_in[3:0], scan_en,
+rst_n, tile_index[3:0], bcast_valid, bcast_addr[4:0], bcast_data[63:0],
+clk_core, psum_ready, psum_valid, psum_strike[3:0], psum_data[39:0] and
+scan_out[3:0], between 12.3 µm and 102.2 µm from the west edge. The south row
+of the top uses the tile mirrored (MX). Each pin's obstruction window is three
+track pitches wider than the pin on its own layer and the layer below, so that
+the top's router can reach it. The obstruction covers M1 to M5, and M6 except
+the reserved bands, a third of the M6 tracks, which the top uses for its
+broadcast and reduction buses over the tile. The tile's supply pins are its M6
+straps, 26 shapes each of VDD and VSS.
+
+
+Power
+=====
+
+Supply pins
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 62
+
+   * - level
+     - net
+     - layer
+     - shapes
+   * - cfp_top
+     - VDD
+     - M9
+     - 48 straps, 1.6 µm wide, north to south over the full height, 21.6 µm apart
+   * - cfp_top
+     - VDD
+     - M8
+     - 16 straps, 1.6 µm wide, west to east over the full width, 21.6 µm apart
+   * - cfp_top
+     - VSS
+     - M9
+     - 48 straps as for VDD, each 3.2 µm west of a VDD strap
+   * - cfp_top
+     - VSS
+     - M8
+     - 17 straps as for VDD, interleaved with them
+   * - cfp_tile
+     - VDD, VSS
+     - M6
+     - 26 straps of each net
+
+The chip's grid meets the block on its M9 straps, from above. Inside the block
+the M8 and M9 mesh is joined by M7 straps at 5.4 µm to the spine's grid and to
+each tile's M6 straps, so no supply connection to the tiles is left to the
+chip. Signals stay on M7 and below, so the chip's vias onto M9 cross no signal
+of the block.
+
+Power and IR drop
+-----------------
+
+The sign-off's power and IR figures use the activity of the testbench's
+sustained workload (run test=workload) in func at TT. In that run a slice of
+256 nodes and 16 strikes takes 673 clk_core cycles from its last input beat to
+its last price, and slices follow each other every 646 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (sign-off, 558f5c7)
+     - cfp_tile
+     - cfp_top
+     - limit
+   * - power, sustained workload, TT
+     - 17.61 mW
+     - 292 mW
+     -
+   * - static IR drop, VDD
+     - 0.39% (2.73 mV)
+     - 0.66% (4.64 mV)
+     - tile 1%, top 2%
+   * - static IR drop, VSS
+     - 0.35% (2.42 mV)
+     - 0.65% (4.56 mV)
+     - tile 1%, top 2%
+
+The top's power contains its sixteen tiles, each counted with the tile's own
+figure (281.7 mW of the 292 mW). The IR drop is static, with ideal supplies
+at each level's own supply pins, so the drops of the two levels add: 1.05% on
+VDD from the top's M9 pins to a tile's cells, against the 3% per rail that the
+block may take. The chip's grid down to the M9 pins needs a budget of its own.
+The worst spots are a tile's clock leaf buffer (tile) and tile 14's supply
+straps (top).
+
+The project's own IR model, at SS with every net but the clocks toggling 0.2
+times a cycle and every clock net toggling every cycle, gives 2.0% in the tile
+(T15) and 2.1% at the top (P18), and 4.2% together. That model counts the
+gated clocks as always running and fails both levels' shares
+(``runs/ir_drop_own_model.rst``). SLVT cells are 11.7% of the tile's cells
+and 9.6% of the top's, against the limit of 35%.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
 
    * - port
      - func
      - shift
-     - notes
+     - use
    * - clk_core
      - 0.9375 ns
      - 10 ns
@@ -32,47 +212,88 @@ Clocks and resets
      - 2.5 ns
      - 10 ns
      - AHB slave only, asynchronous to clk_core
-   * - rst_core_n
-     - asserted low
-     -
-     - clk_core domain
-   * - rst_fabric_n
-     - asserted low
-     -
-     - clk_fabric domain
 
 The block was constrained with a setup uncertainty of 28 ps on clk_core and
 75 ps on clk_fabric, a hold uncertainty of 8 ps on both, and 5% on-chip
 variation. The chip's clock network must stay within these figures at the
-block's clock pins. The block builds its own clock tree from its clock ports,
-and its insertion delay is in its Liberty model.
+block's clock ports.
 
-Both resets take effect asynchronously and are released through synchronizers
-inside the block, so they may come from any source. Each must stay asserted
-for the minimum length that the specification gives (section Resets), in both
-clocks. Either may be asserted alone. The ready and valid outputs of a domain
-fall as its reset is asserted, and no transfer completes at the edge where
-the logic behind a port is reset. In test_mode the synchronizers are bypassed,
-so the tester controls the resets directly.
+The block builds its own clock trees from its clock ports. The insertion
+delay from each clock port to the registers is in the Liberty models as the
+clock pin's clock tree paths, which a timer takes in when the chip's clocks
+are propagated. The port budgets count from the mean clock arrival at the
+block's port registers, so the chip balances its own registers against that
+arrival, as the top balances its tree against the tile's.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 24 22
 
-Modes and scan
-==============
+   * - clock, level
+     - corner
+     - insertion in the model (min to max)
+     - mean arrival at the port registers
+     - port register skew
+   * - clk_core, cfp_top
+     - SS
+     - 509 to 624 ps
+     - 601.6 ps
+     - 23.3 ps (1,623 registers)
+   * - clk_core, cfp_top
+     - TT
+     - 409 to 504 ps
+     - 485.0 ps
+     - 19.4 ps
+   * - clk_core, cfp_top
+     - FF
+     - 355 to 442 ps
+     - 424.5 ps
+     - 17.3 ps
+   * - clk_fabric, cfp_top
+     - SS
+     - 68 to 75 ps
+     - 84.2 ps
+     - 0.9 ps (106 registers)
+   * - clk_fabric, cfp_top
+     - TT
+     - 53 to 58 ps
+     - 64.4 ps
+     - 0.8 ps
+   * - clk_fabric, cfp_top
+     - FF
+     - 45 to 50 ps
+     - 53.7 ps
+     - 0.8 ps
+   * - clk_core, cfp_tile
+     - SS
+     - 206 to 251 ps
+     - 238.7 ps
+     - 10.0 ps (130 registers)
+   * - clk_core, cfp_tile
+     - TT
+     - 161 to 193 ps
+     - 183.7 ps
+     - 4.5 ps
+   * - clk_core, cfp_tile
+     - FF
+     - 135 to 162 ps
+     - 154.7 ps
+     - 3.6 ps
 
-The block has two modes, func and shift. In shift both clocks run at 10 ns,
-scan_en = 1 and test_mode = 1. There are seventeen chains: sixteen on
-clk_core, each through one tile, and one on clk_fabric. ``scan_in[16:0]`` enter
-on the west edge and ``scan_out[16:0]`` leave on the east edge. Chains never
-mix clocks, and every flip-flop except the reset synchronizers is on a chain.
+The insertion is the model's value for the sharpest clock edge of its table,
+the arrival and the skew are the sign-off's (clocks check and figures,
+558f5c7). The port register skew is the largest distance of a port register's
+clock arrival from the mean, against a limit of 46.9 ps on clk_core and 125 ps
+on clk_fabric in func.
 
 
 Port budgets
 ============
 
-Budgets are external delays relative to the clock of the interface, at SS.
-Each input is driven by BUFx2_ASAP7_75t_R, and each output is loaded with
-10 fF. The budget of each interface also binds the ready signal that returns
-on it.
+Budgets are external delays relative to the clock of the interface, counted
+from the mean clock arrival at the port registers, at SS. Each input is
+driven by BUFx2_ASAP7_75t_R, and each output is loaded with 10 fF. The budget
+of each interface also binds the ready signal that returns on it.
 
 .. list-table::
    :header-rows: 1
@@ -119,74 +340,226 @@ on it.
      - asynchronous
      -
 
-Hold is checked at FF as well as SS. For the tile, every port is registered
-inside, and the tile budget gives each side half of the clk_core period
-(0.47 ns input and output delay in func).
+Hold is checked at FF as well as SS, against a minimum external delay of 0.
+In shift, the functional ports are held by the tester and given 5 ns like the
+scan ports. For the tile, every port is registered inside, and the tile budget
+gives each side half of the clk_core period (0.47 ns input and output delay in
+func).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - slack at SS, func
+     - sign-off, flat (558f5c7)
+     - SS Liberty model (hand-off check)
+   * - cfp_top setup, inputs
+     - 1.6 ps (price_ready)
+     - 17.2 ps (slice_strikes[3]), 21.1 ps at price_ready
+   * - cfp_top setup, outputs
+     - 187.3 ps (price_data[13])
+     - 204.7 ps (price_data[13])
+   * - cfp_top hold, outputs
+     - 130.6 ps (ahb_hrdata[30])
+     - 35.9 ps (slice_ready), 91.6 ps at ahb_hrdata[30]
+   * - cfp_tile setup, outputs
+     - 205.9 ps (scan_out[0])
+     - 234.8 ps (scan_out[0])
+   * - cfp_tile hold, outputs
+     - 128.0 ps (scan_out[3])
+     - 66.1 ps (scan_out[3])
+
+The sign-off's worst setup path of the top, 1.6 ps, is a port path (price_ready
+to the egress), so the top's setup slack at SS is that of its price_ready
+budget. The models read the port slack up to 29 ps more optimistic in setup
+and up to 62 ps more pessimistic in hold than the sign-off's flat timing.
+
+
+Resets
+======
+
+Both resets are asserted low, take effect asynchronously and are released
+through synchronizers inside the block, so they may come from any source. Each
+must stay asserted for at least 24 clk_core cycles and at least 8 clk_fabric
+cycles, whichever is longer (22.5 ns at the nominal clocks), with both clocks
+running. Either may be asserted alone. The ready and valid outputs of a domain
+fall as its reset is asserted, within two clk_core cycles or one clk_fabric
+cycle (``make reset-assertion-top``, P18: 1,139.9 ps and 730.8 ps of slack on
+slice_ready and price_valid, 938.3 ps and 937.9 ps on ahb_hreadyout and
+ahb_hresp, at SS), and no transfer completes at the edge where the logic
+behind a port is reset. The effects of each reset at the ports are listed in
+the interface description (section Resets). In test_mode the synchronizers
+are bypassed, so the tester controls the resets directly.
+
+
+Modes and scan
+==============
+
+The block has two modes, func and shift. In func, scan_en = 0 and
+test_mode = 0. In shift, both clocks run at 10 ns in phase, scan_en = 1 and
+test_mode = 1, and scan_en enables every clock gate. Every flip-flop except
+the reset synchronizers is on a chain, and chains never mix clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 30 34
+
+   * - chains
+     - clock
+     - ports
+     - length (flip-flops)
+   * - 0 to 15
+     - clk_core
+     - scan_in[k] to scan_out[k]
+     - 16,270 each, chain 15 16,255
+   * - 16
+     - clk_fabric
+     - scan_in[16] to scan_out[16]
+     - 311
+   * - tile chains 0 to 3
+     - clk_core
+     - tile scan_in[j] to scan_out[j]
+     - 3,930 to 3,932
+
+Chain k runs through tile k's four chains in order and through part of the
+top's clk_core registers. The lengths are those traced and shifted at gate
+level through the routed netlists (``make scan-shift-tile scan-shift-top``,
+T15 and P18).
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout with ``make handoff``.
-The SS corner is 0.63 V and 100 °C, and the FF corner is 0.77 V and 0 °C, as
-in the ASAP7 libraries.
+``make handoff`` writes every view into ``build/handoff`` for the current
+commit, and ``scripts/handoff_manifest.py`` lists each file with its size,
+SHA-256, the make target that made it and the commit in
+``runs/handoff_manifest.rst``. SS is 0.63 V and 100 °C, TT 0.70 V and 25 °C,
+and FF 0.77 V and 0 °C, as in the ASAP7 libraries. The sizes are those of the
+views of 558f5c7's layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 26 48 14 12
 
-   * - view
-     - level
+   * - file
      - content
-   * - GDS
-     - cfp_top
-     - the routed top with the tile layout merged in
-   * - LEF
-     - cfp_top, cfp_tile
+     - target
+     - size
+   * - cfp_top.gds
+     - the routed top with the tile's layout merged in
+     - final-top
+     - 180.4 MB
+   * - cfp_tile.gds
+     - the routed tile
+     - final-tile
+     - 95.3 MB
+   * - cfp_top.lef, cfp_tile.lef
      - abstracts with pins, obstructions and supply pins
-   * - Liberty
-     - cfp_top, cfp_tile
-     - timing models at SS, TT and FF, each written in a session of its own
-       from the routed layout with its SPEF and propagated clocks
-   * - netlist
-     - cfp_top, cfp_tile
-     - Verilog after routing, with scan inserted
-   * - SPEF
-     - cfp_top, cfp_tile
-     - parasitics extracted from the routed layout
-   * - SDC
-     - cfp_top, cfp_tile
-     - the block constraints in func and shift, in ps and fF
+     - views-top, views-tile
+     - 60 kB, 35 kB
+   * - cfp_top_ss.lib, _tt, _ff
+     - timing models of the routed top, with the tiles by their models of the
+       same corner
+     - views-top
+     - 0.8 MB each
+   * - cfp_tile_ss.lib, _tt, _ff
+     - timing models of the routed tile
+     - views-tile
+     - 0.3 MB each
+   * - cfp_top.v, cfp_tile.v
+     - the final netlists, with scan
+     - final-top, final-tile
+     - 5.6 MB, 12.7 MB
+   * - cfp_top_synth.v, cfp_tile_synth.v
+     - the synthesized netlists, before scan
+     - synth-top, synth-tile
+     - 4.0 MB, 12.1 MB
+   * - cfp_top.spef, cfp_tile.spef
+     - parasitics extracted from the routed layouts, for SS, TT and FF
+     - final-top, final-tile
+     - 65.6 MB, 82.3 MB
+   * - cfp_top.func.sdc, .shift.sdc, cfp_tile.func.sdc, .shift.sdc
+     - the constraints of each level and mode, as the sign-off reads them
+     - handoff
+     - 1 to 7 kB
+   * - bitslice/bitslice.tcl, regions.tcl
+     - the tile's bit-slice placement script and the procedures it uses
+     - handoff
+     - 4.5 kB, 2.3 kB
+   * - bitslice/bitslice_sites.tsv
+     - the site that the script gave each register
+     - place-tile
+     - 78 kB
+   * - bitslice/bitslice_place.rpt, bitslice_route.rpt
+     - every scripted register's site, place and move after detailed placement
+       and after routing
+     - handoff
+     - 144 kB each
 
-The tile abstract
------------------
+Each Liberty model is written in a session of its own with that corner's
+libraries alone, from the routed DEF with its SPEF and propagated clocks, and
+from the func constraints without the driving cell, which would otherwise be
+counted into every arc. The final netlists hold the same instances as the
+netlists that the sign-off writes from the routed DEFs and simulates, and the
+synthesized netlists are the others that it simulates. At the top the sign-off
+simulates the tiles as their RTL. The kit has one set of extraction rules, so
+one SPEF serves every corner. It is the flow's extraction after the last
+repair stage, from which the models were written. The sign-off extracts again
+from the DEF with the kit's via resistances, and its SPEF is not handed off.
+The SDC files are in ps and fF. They source the sign-off's helper
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival at the port registers,
+which a timer without that helper must replace by a reference pin of its own.
+Every tile's bit-slice registers, 1,258 of them, are at their sites after
+detailed placement and after routing, with a largest move of 0.000 µm, and the
+sixteen tile instances share the one layout.
 
-The tile abstract describes a 114.534 × 170.910 µm rectangle (the outline at
-RTL freeze) that uses M1 to M6. All its signal pins lie on the south edge, on
-M3 and M5, which faces the spine in R0. Each pin's obstruction window is three
-track pitches wider than the pin on its own layer and the layer below, so that
-the top's router can reach it. The south row of the top uses the tile
-mirrored (MX). The obstruction covers M1 to M5 and M6 except the reserved
-bands, a third of the M6 tracks, which the top uses for its broadcast and
-reduction buses over the tile. The gaps in the M6 obstruction are those bands.
-The tile's supply pins are its M6 straps.
+``make handoff-check`` reads every view back in a fresh session of the layout
+tool, or of KLayout for the GDS files. It holds each GDS to its top cell, its
+outline and, at the top, the sixteen tiles merged in. It holds each abstract
+to the routed DEF in outline, pin names, directions and shapes, supply pins
+and obstructed layers, each SPEF to the final netlist's nets, and each Liberty
+model's pins to the abstract and the netlist's ports. At SS it times each
+model against the port budgets and against the sign-off's slack at the ports
+it names. ``make handoff-check-bad`` damages a copy of the tile's SS model (a
+pin dropped) and of its SPEF (cut at half its length) and shows the check
+failing on each. On the views of 558f5c7's layouts every part passed.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-The top's supply pins are its M8 and M9 mesh. Signals route no higher than
-M7, and M8 and M9 carry only power, so the chip can connect to the mesh from
-above without crossing block signals. The static IR drop of the block is held
-to 3% per rail, 2% at the top and 1% in the tile, measured from the block's
-supply pins. The chip's own grid down to those pins needs a budget of its own.
-SLVT cells are at most 35% of the cells at each level.
+   * - hand-off check
+     - cfp_top
+     - cfp_tile
+   * - ports, instances
+     - 344, 45,560
+     - 131, 68,291
+   * - nets of two pins or more, nets in the SPEF
+     - 47,481, 47,490
+     - 71,972, 71,987
+   * - drivers without parasitics
+     - 53, all on nets of one pin
+     - 266, all on nets of one pin
 
 
-Open items
-==========
+Not checked
+===========
 
-The block is not signed off until the sign-off command passes at both levels.
-Every figure of timing, IR drop, DRC, LVS, area and cell count comes from the
-runs recorded in runs/, and a figure not found there has not been measured.
-The die size, the tile outline and NODE_CONTEXTS are fixed by the first
-synthesis and placement, and the specification records them when they exist.
+* DRC ran on 742 of the top's 3,708 windows and on 44 of the tile's 216, and
+  the other windows were not checked. Markers of 16 rules at the top
+  (404,420) and 12 in the tile (18,746) that stock ASAP7 blocks break as well
+  are not judged.
+* ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins and extracted no device, and at the top the tiles were traced to their
+  pins and not inside.
+* One set of RC rules serves the slow and the fast corner, so wire
+  capacitance is the same at SS, TT and FF (66.47 pF in the tile, 78.00 pF at
+  the top).
+* Power and IR drop use activity from a simulation without cell delays, so
+  glitch power is left out. The IR drop is static, at TT.
+* The Liberty models are not checked against the layout by the sign-off, and
+  the hand-off check compares them with the sign-off's slack only at the ports
+  that its report names.
+* The top's sign-off times the tiles by their models. Flat timing across the
+  hierarchy (``make flat-timing``, P18) reads the top's port paths up to
+  34.9 ps short against a reference that takes in the tiles' registers.
