@@ -65,11 +65,13 @@ bench:
 	$(SIGNOFF) run signoff/cfp_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.bench
 	$(SIGNOFF) run signoff/cfp_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/cfp_tile.bench
 
+CI_CHECKS = lock,design,bench,mutants,coverage
+
 ci-bench-top:
-	$(SIGNOFF) run signoff/cfp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.ci
+	$(SIGNOFF) run signoff/cfp_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.ci
 
 ci-bench-tile:
-	$(SIGNOFF) run signoff/cfp_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/cfp_tile.ci
+	$(SIGNOFF) run signoff/cfp_tile.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/cfp_tile.ci
 
 # the routed top's crossings, the reset synchronizers' bypass among them
 ci-crossings-top: final-top
@@ -99,17 +101,27 @@ early: early-tile early-top
 early-tile: place-tile
 	$(SIGNOFF) run signoff/cfp_tile.toml --early build/cfp_tile/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/cfp_tile.early
 
-# the top's sign-off reads the tile's timing views at every corner
-early-top: synth-top views-tile
+# The top's early run reads the tile's timing views. Where the tile is not routed, they are written from
+# the placed tile, with wires estimated from the placement and no clock tree, and the top is synthesized
+# against them. Both serve the early run alone.
+EARLY_TILE_VIEWS = $(if $(wildcard $(TILE_BUILD)/final.def),,TILE_VIEW_DEF=$(TILE_BUILD)/placed.def \
+  TILE_VIEW_SPEF=$(TILE_BUILD)/placed.spef)
+
+early-top: place-tile $(if $(wildcard $(TILE_BUILD)/final.def),,$(TILE_BUILD)/placed.spef)
+	$(MAKE) --no-print-directory synth-top $(foreach corner,ss tt ff,$(TILE_VIEWS)/cfp_tile_$(corner).lib) $(EARLY_TILE_VIEWS)
 	$(SIGNOFF) run signoff/cfp_top.toml --early build/cfp_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.early
 
 # Whole runs, the tile first, since the top's check of levels reads the tile's run. Then the project's
 # own checks of the routed layouts, each run to its end before the target fails.
+# With nothing pending, the whole runs apply the release bars. A run after a layout change also records
+# its figures in runs/signoff.csv (SIGNOFF_FLAGS="--release --record").
+SIGNOFF_FLAGS ?= --release
+
 signoff-tile: final-tile
-	$(SIGNOFF) run signoff/cfp_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cfp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile final-top
-	$(SIGNOFF) run signoff/cfp_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cfp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 ROUTED_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
 OWN_CHECKS = scan-shift-tile scan-shift-top four-state flat-timing-tile flat-timing \

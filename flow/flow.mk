@@ -160,6 +160,13 @@ $(TILE_VIEWS)/cfp_tile_ff.lib: export VIEWS_LIBS = $(call asap7_libs,FF)
 $(TILE_VIEWS)/cfp_tile_%.lib: $(TILE_VIEW_DEF) $(TILE_VIEWS)/views.sdc flow/common/timing_model.tcl
 	$(call layout_script,flow/common/timing_model.tcl,$(TILE_VIEWS)/timing_model_$*.log)
 
+# Wires of the placed tile, estimated from the placement, for the views that the top's early run reads
+# where the tile is not routed
+$(TILE_BUILD)/placed.spef: $(TILE_BUILD)/placed.def
+	printf '%s\n' 'foreach lib {$(ASAP7_SLOW_LIBS)} {read_liberty $$lib}' 'read_db $(TILE_RESULTS)/3_place.odb' \
+	  'source $(ASAP7_DIR)/setRC.tcl' 'estimate_parasitics -placement -spef_file $@' > $(TILE_BUILD)/placed_spef.tcl
+	$(call layout_script,$(TILE_BUILD)/placed_spef.tcl,$(TILE_BUILD)/placed_spef.log)
+
 # placed tile, coloured by unit
 KLAYOUT ?= klayout
 TILE_UNITS = params:u_params. node_gen:u_node_gen. seq:u_seq. ctx_rf:u_ctx_rf. cordic:u_cordic. \
