@@ -52,7 +52,8 @@
       "+test=beyond",
       "+test=ties",
       "+test=stall",
-      "+test=reset"
+      "+test=reset",
+      "+test=faults"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,7 +81,8 @@
       "+test=stall",
       "+test=framing",
       "+test=config",
-      "+test=extreme"
+      "+test=extreme",
+      "+test=grids"
     ]
   },
   "spec": "doc/specification.rst",

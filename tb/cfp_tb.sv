@@ -4,7 +4,7 @@ module cfp_tb;
 
   localparam int MAX_BEATS = 1024;
   localparam int MAX_SLICES = 128;
-  localparam int MAX_PAIRS = 8;
+  localparam int MAX_PAIRS = 10;
   localparam int MAX_PRICES = MAX_SLICES * MAX_PAIRS * 16;
   localparam int UNKNOWN = 31;
 
@@ -1360,6 +1360,17 @@ module cfp_tb;
     drain(4000, "extreme");
   endtask
 
+  // grid sizes 96 to 224, each slice on its own pair
+  task automatic test_grids();
+    first_reset(1'b0);
+    for (int s = 0; s < slice_total; s++) begin
+      commit_pair(s + 1, 1'b1, $sformatf("grid %0d", pair_grid[s + 1]));
+      open_source(1);
+      wait_beat(s, 0);
+    end
+    drain(6000, "grids");
+  endtask
+
   // core reset alone
   task automatic test_reset_core();
     logic [31:0] value;
@@ -1747,6 +1758,7 @@ module cfp_tb;
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
+      "grids": test_grids();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

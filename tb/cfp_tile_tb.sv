@@ -354,7 +354,7 @@ module cfp_tile_tb;
     hold_in_unload = 1'b0;
     start_after_unload = 1'b0;
     case (test_name)
-      "workload", "cases", "grids", "ties": ;
+      "workload", "cases", "grids", "ties", "faults": ;
       "random": begin
         drain_permille = 700;
         word_gaps = 1'b1;

@@ -65,8 +65,9 @@ def bits(value):
 
 
 class Slice:
-    def __init__(self, params, strikes, count, tag, early=None, late=None):
+    def __init__(self, params, strikes, count, tag, early=None, late=None, pairs=None):
         self.params = params
+        self.pairs = pairs
         self.strikes = list(strikes) + [100.0] * (16 - len(strikes))
         self.count = count
         self.tag = tag
@@ -271,6 +272,129 @@ def run_extreme(rng):
     return pairs, slices
 
 
+# grid sizes 96 to 224, one slice each
+GRIDS = [(96 + 16 * i, u_reg(24.0 + 3.0 * i)) for i in range(9)]
+
+# Two faults of the constant multipliers, each in one tile, that change a result for few inputs.
+# In tile 4 the range reduction's product x * INVLN2_16 gains 2^12 for an odd x, which moves n for 29
+# inputs. In tile 14 the radians-to-turns product of a FIN gains 2^9 + 2^11 + 2^12 when bit 2 of its
+# input is 1, which moves the node's angle by one unit for about one FIN in 300.
+EXP_FAULT_TILE = 4
+TURNS_FAULT_TILE = 14
+
+
+def faulty_exp_reduce(re):
+    n = (re * cfp_model.INVLN2_16 + (1 << 27) + ((re & 1) << 12)) >> 28
+    return n, (re << 4) - n * cfp_model.LN2_16
+
+
+def faulty_fin(re, im, phase):
+    n, r = cfp_model.exp_reduce(re)
+    x1, y1, _ = cfp_model.cordic_pass(True, False, cfp_model.PRE_CPLX, 0, r)
+    mag = x1 + y1
+    shift = n - 1
+    x0 = cfp_model.rhu(mag, -shift) if shift < 0 else mag << shift
+    x0 = min(x0, cfp_model.FIN_MAX)
+    product = im * cfp_model.INV2PI_Q + ((1 << 9) + (1 << 11) + (1 << 12)) * ((im >> 2) & 1)
+    theta = cfp_model.wrap(cfp_model.rhu(product, 20) + phase, cfp_model.Z_BITS)
+    return x0, theta
+
+
+FAULTS = {EXP_FAULT_TILE: ("exp_reduce", faulty_exp_reduce), TURNS_FAULT_TILE: ("cordic_fin", faulty_fin)}
+
+
+def prices_with_fault(params, strikes, grid, trunc, tile):
+    """price_slice with the fault of FAULTS[tile] in that tile alone, its prologue included."""
+    name, faulty = FAULTS[tile]
+    exact_sums = cfp_model.tile_sums
+    exact = getattr(cfp_model, name)
+
+    def sums(words, index, k=None):
+        if index != tile:
+            return exact_sums(words, index, k)
+        setattr(cfp_model, name, faulty)
+        try:
+            return exact_sums(words, index)
+        finally:
+            setattr(cfp_model, name, exact)
+
+    cfp_model.tile_sums = sums
+    try:
+        with numpy.errstate(all="ignore"):
+            return cfp_model.price_slice(params, strikes, grid, trunc)[0]
+    finally:
+        cfp_model.tile_sums = exact_sums
+
+
+def shows_fault(params, strikes, grid, trunc, tile):
+    with numpy.errstate(all="ignore"):
+        exact = cfp_model.price_slice(params, strikes, grid, trunc)[0]
+    return exact != prices_with_fault(params, strikes, grid, trunc, tile)
+
+
+def exp_fault_slice(grid, trunc, tag, pair):
+    """A slice with σ set so that the DS input of a node of tile 4 is 9937 (2.426), whose n the fault
+    moves and whose EXP result then changes for some imaginary parts, and a price that shows it. |d|
+    grows with σ, so small steps of σ move ln |d| through every value near the target."""
+    base = dict(TYPICAL[1])
+    strikes = [float(base["F"] * (0.7 + 0.6 * s / 15)) for s in range(16)]
+
+    def node(sigma, index):
+        words = cfp_model.SliceWords(dict(base, sigma=sigma), strikes, grid, trunc)
+        trace = {}
+        cfp_model.node_program(words, cfp_model.prologue(words), index, trace)
+        return cfp_model.rhu(trace["LD2"][0], 1), trace["NC"]["S"]
+
+    for index in range(EXP_FAULT_TILE, grid, 16):
+        value, shift = node(base["sigma"], index)
+        if shift > 3:
+            break
+        sigma = base["sigma"] * math.exp((9937 - value) / 4096)
+        for _ in range(60):
+            sigma = float(numpy.float32(sigma))
+            value, moved = node(sigma, index)
+            if value == 9937:
+                break
+            step = (9937 - value) / 4096 * 0.9 if abs(9937 - value) > 3 else math.copysign(3e-5, 9937 - value)
+            sigma *= math.exp(step)
+        params = dict(base, sigma=sigma)
+        if value == 9937 and moved == shift and shows_fault(params, strikes, grid, trunc, EXP_FAULT_TILE):
+            return Slice(params, strikes, len(strikes), tag, pairs=[pair])
+    raise SystemExit("no σ brings a DS input of tile 4 to 9937 with a price that shows the fault")
+
+
+def turns_fault_slice(rng, grid, trunc, tag, pair):
+    """A typical slice in which the fault of tile 14 moves a FIN angle and a price."""
+    for attempt in range(200):
+        params, strikes = typical(rng, 5 + attempt, 16)
+        words = cfp_model.SliceWords(params, strikes, grid, trunc)
+        k = cfp_model.prologue(words)
+        for index in range(TURNS_FAULT_TILE, grid, 16):
+            trace = {}
+            cfp_model.node_program(words, k, index, trace)
+            im = trace["LL"][1]
+            if cfp_model.w_to_turns(im) != faulty_fin(0, im, 0)[1]:
+                if shows_fault(params, strikes, grid, trunc, TURNS_FAULT_TILE):
+                    return Slice(params, strikes, len(strikes), tag, pairs=[pair])
+                break
+    raise SystemExit("no typical slice moves a FIN angle of tile 14 into a price")
+
+
+def run_grids(rng):
+    pairs = [RESET_PAIR] + GRIDS
+    slices = []
+    for index, (grid, trunc) in enumerate(GRIDS):
+        if index == 1:
+            slices.append(turns_fault_slice(rng, grid, trunc, 0xC0 + index, index + 1))
+            continue
+        if index == 4:
+            slices.append(exp_fault_slice(grid, trunc, 0xC0 + index, index + 1))
+            continue
+        params, strikes = typical(rng, index, 16 - index)
+        slices.append(Slice(params, strikes, len(strikes), 0xC0 + index, pairs=[index + 1]))
+    return pairs, slices
+
+
 def run_reset(rng, first_tag, count, grid):
     # the testbench changes only U between pairs 1 and 2
     pairs = [RESET_PAIR, (grid, u_reg(24.0)), (grid, u_reg(28.0))]
@@ -295,6 +419,7 @@ RUNS = {
     "reset_core": run_reset_core,
     "reset_fabric": lambda rng: run_reset(rng, 0xE0, 16, 80),
     "reset_both": lambda rng: run_reset(rng, 0x00, 24, 16),
+    "grids": run_grids,
 }
 
 # pairs that a slice can meet; the others are not computed
@@ -307,6 +432,7 @@ PAIR_LIMIT = {
     "reset_core": [1, 2],
     "reset_fabric": None,
     "reset_both": None,
+    "grids": None,
 }
 
 
@@ -333,7 +459,7 @@ def main():
         plan = []
         for s, item in enumerate(slices):
             for p, (grid, trunc) in enumerate(pairs):
-                if item.priced and (allowed is None or p in allowed):
+                if item.priced and (allowed is None or p in allowed) and (item.pairs is None or p in item.pairs):
                     plan.append((s, p, len(jobs)))
                     jobs.append((item.params, item.strikes[:item.priced], grid, trunc, item.tag))
         plans[name] = (pairs, slices, plan, rng)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Probe of the top's surviving mutants with the tile bench, whose checks are exact to the bit of every
-# partial sum. Each patch of tests/survivors is applied to a copy of rtl/, and the tile bench's runs (the
+# Probe of the surviving mutants that lie in the tile, the top's and the tile's own, with the tile bench,
+# whose checks are exact to the bit of every partial sum. Each patch of tests/survivors is applied to a copy of rtl/, and the tile bench's runs (the
 # plusargs of designs/cfp_tile.json) are made on it. The report gives, for each patch, the runs that
 # fail on it ("killed by") or "survives all runs". control_*.patch must be killed, as a sign that the
 # probe can see a fault. The probe fails when rtl/ itself fails a run, when a run ends without a verdict,
