@@ -5,9 +5,9 @@ The section Floorplan of the specification puts the tile's context register file
 with the CORDIC on one side beyond it and the multiply-add and strike rotator on the other, and the
 top's egress in the east tail by the price pins. The placer, left free, puts the tile's register file
 north-east of the middle (runs/tile_placed.png) and spreads the top's egress along the spine over
-columns 5 to 7 (runs/top_placed.png). Each arrangement was tried once with region guides, on commit
-d5e1b95 with the gated-clock roots of the clock tree script, and judged at global route against the
-layouts T15 and P18.
+columns 5 to 7 (runs/top_placed.png). Each arrangement was tried with region guides, as run T17 on the
+tile and runs P20 and P21 on the top, with the clock tree script of T16 and P19 (commit a61600d), and
+judged at global route against T15 and P18 and the unguided T16 and P19.
 
 Trial
 -----
@@ -40,7 +40,11 @@ Results at global route
      - routed, 104 tracks over on 101 gcell edges, each with free tracks
      - 546,366
      - under 100%
-   * - tile, guided
+   * - tile T16 (unguided)
+     - routed, 90 tracks over on 89 gcell edges, each with free tracks
+     - 545,829
+     - under 100%
+   * - tile T17, guided
      - failed (GRT-0116), 18% of the die above capacity
      - 751,083
      - 165% at (74.1, 53.6) um, the south edge of the register file's band
@@ -48,11 +52,15 @@ Results at global route
      - routed, 725 tracks over on 700 gcell edges, each with free tracks
      - 524,670
      - under 100%
-   * - top, head and tail guided
+   * - top P19 (unguided)
+     - routed, 12,600 tracks over on 10,850 gcell edges, 2 of them without a free track
+     - 579,048
+     - 141% at (710.2, 165.3) um, in the spine of column 6
+   * - top P20, head and tail guided
      - failed (GRT-0116), 1.8% of the die above capacity
      - 842,417
      - 538% at (21.7, 150.5) um, where the head meets the spine
-   * - top, tail guided
+   * - top P21, tail guided
      - failed (GRT-0116), 1.1% of the die above capacity
      - 671,067
      - 523% at (1004.3, 150.5) um, where the tail meets the spine
@@ -74,7 +82,7 @@ cells up to M6, so a unit in the head or the tail spreads about 35 um above and 
 wire between it and the spine then passes the 10 um gap at the corner of the first or last tile
 column, and that corner is where both runs overflowed. Along the spine, the egress sits next to the
 reduction stages of columns 5 to 7 that feed it, and its output registers stood 201.6 um from the
-east edge in the layout with the new clock roots (213.3 um in P18).
+east edge in P19 (213.3 um in P18).
 
 Outcome
 -------

@@ -359,6 +359,56 @@ failing paths, the diagnosis and the fix.
      - 0
      - 6,880 in the spine
      - sink clusters of 30 and 60 µm in the top's tree; 490 hold buffers in the last repair stage; sign-off setup +1.6, hold +1.8; the overflowing edge had no free track, and detailed routing ended clean
+   * - T16
+     - tile, a61600d
+     - GDS
+     - +17.2
+     - 0.0
+     - +4.7
+     - 89
+     - 0
+     - n.r.
+     - each gated clock's root sized for its sinks (262 of 263 smaller than BUFx24); no last repair needed; sign-off setup +24.5, hold +2.7
+   * - T17
+     - tile, edits
+     - global route
+     - —
+     - —
+     - —
+     - failed
+     - —
+     - —
+     - on T16; register file and multiply-add held in their floorplan boxes in global placement; 18% of the die over capacity, 165% at the register file's band
+   * - P19
+     - top, a61600d
+     - GDS
+     - −11.3
+     - −9,562
+     - +0.9
+     - 10,850
+     - 0
+     - n.r.
+     - on T16; gated roots sized as in T16 (95 of 95 smaller); 472 cells resized in the last repair stage; sign-off setup +29.8, hold +6.0; 2 of the overflowing edges had no free track, and detailed routing ended clean
+   * - P20
+     - top, edits
+     - global route
+     - —
+     - —
+     - —
+     - failed
+     - —
+     - —
+     - on P19; head units in the west head and the egress in the east tail; 538% where the head meets the spine
+   * - P21
+     - top, edits
+     - global route
+     - —
+     - —
+     - —
+     - failed
+     - —
+     - —
+     - on P19; the egress alone in the east tail; 523% where the tail meets the spine
 
 Records:
 
@@ -366,6 +416,8 @@ Records:
 * ``top_reset_and_egress.rst``: runs P1 to P11.
 * ``first_routing.rst``: runs T12 to T15 and P12 to P15.
 * ``reset_crossing.rst``: runs P16 to P18.
+* ``floorplan_guides.rst``: runs T17, P20 and P21.
+* ``closing.rst``: runs T16 and P19, and their whole sign-off runs.
 
 T15 and P18 were built again at commit 558f5c7, whose RTL change is a
 simulator directive: both synthesized netlists are byte-identical to those
