@@ -113,9 +113,20 @@ early-top: place-tile $(if $(wildcard $(TILE_BUILD)/final.def),,$(TILE_BUILD)/pl
 
 # Whole runs, the tile first, since the top's check of levels reads the tile's run. Then the project's
 # own checks of the routed layouts, each run to its end before the target fails.
-# With nothing pending, the whole runs apply the release bars. A run after a layout change also records
-# its figures in runs/signoff.csv (SIGNOFF_FLAGS="--release --record").
+# With nothing pending, the whole runs apply the release bars, which compare the figures with
+# runs/signoff.csv. After a layout change the figures are recorded first, in a partial run of the checks
+# that give them (make record), and the file is committed.
 SIGNOFF_FLAGS ?= --release
+RECORD_CHECKS = size,placement,routing,slack,power,constrained,exceptions,sdc,bench
+
+.PHONY: record record-tile record-top
+record: record-tile record-top
+
+record-tile: final-tile
+	$(SIGNOFF) run signoff/cfp_tile.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out build/signoff/cfp_tile.record
+
+record-top: final-top
+	$(SIGNOFF) run signoff/cfp_top.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.record
 
 signoff-tile: final-tile
 	$(SIGNOFF) run signoff/cfp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
