@@ -58,8 +58,10 @@ export CTS_ARGS = -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-# a gated clock's root: the smallest buffer within the slew that the tree builder's own roots reached at SS
-export GATED_ROOT_SLEW_PS = 45
+# The top's gated roots keep the tree builder's size: no buffer meets a limit of 0. Sized down as in the
+# tile, the ingress's gated port registers arrived up to 53 ps from the port registers' mean at SS, beyond
+# the 46.9 ps allowed.
+export GATED_ROOT_SLEW_PS = 0
 export LAYOUT_SDC = $(PROJECT_ROOT)/flow/cfp_top/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
