@@ -13,16 +13,16 @@ cfp_tile,timed_endpoints,63436
 cfp_tile,wire_length_um,412659
 cfp_top,bench_slice_cycles,673
 cfp_top,bench_slice_interval_cycles,646
-cfp_top,cell_area_um2,7248.55
+cfp_top,cell_area_um2,7003.26
 cfp_top,core_area_um2,361625
 cfp_top,die_area_um2,364608
 cfp_top,excepted_endpoints,1220
 cfp_top,exceptions,40
-cfp_top,hold_slack_ns,0.006033
+cfp_top,hold_slack_ns,0.008273
 cfp_top,max_delays_ns,18.4375
 cfp_top,period_ns,0.9375
-cfp_top,power_mw,289.455
-cfp_top,setup_slack_ns,0.029812
+cfp_top,power_mw,289.374
+cfp_top,setup_slack_ns,0.030987
 cfp_top,synth_cells,28589
 cfp_top,timed_endpoints,38302
-cfp_top,wire_length_um,510739
+cfp_top,wire_length_um,500356
