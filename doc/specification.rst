@@ -1170,10 +1170,11 @@ row, so that all pins face the central spine. Tile t sits in column t/2
 (rounded down, west to east) and row t mod 2 (0 north). Columns are 10 µm
 apart, within the 12 µm limit. The spine runs west to east. The AHB slave, the
 crossings and the reset synchronizers stand in the west head, and the ingress
-fills the head by the spine and runs on into the spine's first column. Each
+lies along the spine over the first two columns and in the channel between
+them. Each
 column's segment holds that column's broadcast and reduction stages and the
-re-registered reset. The egress lies along the spine over columns 5 to 7, next
-to the reduction stages that feed it, and its reset synchronizer stands at the
+re-registered reset. The egress lies along the spine over columns 5 and 6,
+next to the reduction stages that feed it, and its reset synchronizer stands at the
 east end by the price pins (runs/top_placed.png). Buses that cross a whole row
 run on the reserved M6 bands over the tiles, with their registers and
 repeaters in the channels and the spine.

@@ -4,8 +4,8 @@ Unit guides for the specified floorplan
 The section Floorplan of the specification puts the tile's context register file across the middle,
 with the CORDIC on one side beyond it and the multiply-add and strike rotator on the other, and the
 top's egress in the east tail by the price pins. The placer, left free, puts the tile's register file
-north-east of the middle (runs/tile_placed.png) and spreads the top's egress along the spine over
-columns 5 to 7 (runs/top_placed.png). Each arrangement was tried with region guides, as run T17 on the
+north-east of the middle and spreads the top's egress along the spine over columns 5 to 7 (P18), or
+5 and 6 (P19, runs/top_placed.png). Each arrangement was tried with region guides, as run T17 on the
 tile and runs P20 and P21 on the top, with the clock tree script of T16 and P19 (commit a61600d), and
 judged at global route against T15 and P18 and the unguided T16 and P19.
 
@@ -81,7 +81,7 @@ At the top, the head and the tail are 20 um wide and the tiles beside them are c
 cells up to M6, so a unit in the head or the tail spreads about 35 um above and below the spine. Every
 wire between it and the spine then passes the 10 um gap at the corner of the first or last tile
 column, and that corner is where both runs overflowed. Along the spine, the egress sits next to the
-reduction stages of columns 5 to 7 that feed it, and its output registers stood 201.6 um from the
+reduction stages of the columns that feed it, and its output registers stood 201.6 um from the
 east edge in P19 (213.3 um in P18).
 
 Outcome

@@ -388,7 +388,7 @@ failing paths, the diagnosis and the fix.
      - 10,850
      - 0
      - n.r.
-     - on T16; gated roots sized as in T16 (95 of 95 smaller); 472 cells resized in the last repair stage; sign-off setup +29.8, hold +6.0; 2 of the overflowing edges had no free track, and detailed routing ended clean
+     - on T16; gated roots sized as in T16 (95 of 95 smaller); 472 cells resized in the last repair stage; sign-off setup +29.8, hold +6.0, but the clocks check failed: the port registers' arrivals spread to 53.2 ps from their mean (limit 46.9 ps); 2 of the overflowing edges had no free track, and detailed routing ended clean
    * - P20
      - top, edits
      - global route
@@ -409,6 +409,16 @@ failing paths, the diagnosis and the fix.
      - —
      - —
      - on P19; the egress alone in the east tail; 523% where the tail meets the spine
+   * - P22
+     - top, fa5f51a
+     - GDS
+     - +18.0
+     - −90.6
+     - +1.2
+     - 10,854
+     - 0
+     - n.r.
+     - on T16; the top's gated roots as the tree builder sized them; 13 cells resized in the last repair stage; sign-off setup +31.0, hold +8.3; 2 of the overflowing edges had no free track, and detailed routing ended clean
 
 Records:
 
@@ -417,16 +427,17 @@ Records:
 * ``first_routing.rst``: runs T12 to T15 and P12 to P15.
 * ``reset_crossing.rst``: runs P16 to P18.
 * ``floorplan_guides.rst``: runs T17, P20 and P21.
-* ``closing.rst``: runs T16 and P19, and their whole sign-off runs.
+* ``closing.rst``: runs T16, P19 and P22, and the whole sign-off runs of T16 and P22.
 
 T15 and P18 were built again at commit 558f5c7, whose RTL change is a
 simulator directive: both synthesized netlists are byte-identical to those
 before it, the tile's routed DEF has the hash that its sign-off report gave
 before (e78bc9e8…), and the project's own checks of the rebuilt top give
-P18's figures again. The sign-off runs of 558f5c7 are in
-``signoff_cfp_tile.txt`` and ``signoff_cfp_top.txt``, with their reports
-in ``signoff_cfp_tile.json`` and ``signoff_cfp_top.json``.
+P18's figures again. Their sign-off figures are compared with those of T16
+and P22 in ``closing.rst``. The whole sign-off runs of T16 and P22, with the
+release bars, are in ``signoff_cfp_tile.txt`` and ``signoff_cfp_top.txt``,
+with their reports in ``signoff_cfp_tile.json`` and ``signoff_cfp_top.json``.
 
-Pictures: ``tile_placed.png`` (T11) and ``top_placed.png`` (P11), cells
-coloured by unit; ``tile_routed.png`` (T15, M3 to M6) and ``top_routed.png``
-(P18, M4 to M7), the metal of the GDS.
+Pictures: ``tile_placed.png`` (T16) and ``top_placed.png`` (P22, placed as P19), cells
+coloured by unit; ``tile_routed.png`` (T16, M3 to M6) and ``top_routed.png``
+(P22, M4 to M7), the metal of the GDS. The guided placements of T17 and P20 are ``tile_placed_guided.png`` and ``top_placed_guided.png``.
