@@ -12,12 +12,16 @@ function, the configuration range and the accuracy are given in the
 specification. The ports and registers are specified in the interface
 description.
 
-The block is delivered as the layouts of commit 558f5c7, tile run T15 and top
-run P18, on which both levels' whole sign-off runs end in SIGNOFF PASS
+The block is delivered as the layouts of release 1.0, tile run T16 and top
+run P22, which were built in one build folder, started empty in a fresh
+clone. The tile's whole sign-off run with the release bars ends in SIGNOFF
+PASS with 29 items, and the top's in SIGNOFF PASS with 31 items
 (``runs/signoff_cfp_tile.json``, ``runs/signoff_cfp_top.json``). Every figure
-below names the run that gave it. Figures of the sign-off runs are from
-558f5c7, and figures of the hand-off check are from ``make handoff-check`` on
-the views that ``make handoff`` wrote from those layouts.
+below names the run that gave it. Figures of the sign-off are from the release
+runs, which are the tile's whole run and, for the top, its whole run and the
+partial runs that recorded its figures (``make record``). Figures of the
+hand-off check are from ``make handoff-check`` on the views that
+``make handoff`` wrote from T16 and P22.
 
 
 Outline and pins
@@ -41,15 +45,15 @@ Outline and pins
      - VDD and VSS on M6
 
 The outlines are those of the specification (section Outlines at RTL
-freeze), and the abstracts, the routed DEFs, the GDS files and the sign-off
-runs agree on them (hand-off check, outline). The origin is the south-west
-corner, and the block is placed in R0.
+freeze). The routed DEFs of T16 and P22 and the release sign-off runs agree on
+them, and the hand-off check holds the abstracts and the GDS files to them.
+The origin is the south-west corner, and the block is placed in R0.
 
 All signal pins of the top lie on its west and east edges, about the spine at
 mid-height, and alternate between M4 and M6. Along each edge the pins run from
 north to south in the order of the table, and within a bus from bit 0 in the
 north to the highest bit in the south. The heights are those of the pin
-centres above the south edge of the die (hand-off check, abstract, P18).
+centres above the south edge of the die (routed DEF, P22).
 
 .. list-table::
    :header-rows: 1
@@ -160,37 +164,37 @@ its last price, and slices follow each other every 646 cycles.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - figure (sign-off, 558f5c7)
-     - cfp_tile
-     - cfp_top
+   * - figure (sign-off, release runs)
+     - cfp_tile (T16)
+     - cfp_top (P22)
      - limit
    * - power, sustained workload, TT
-     - 17.61 mW
-     - 292 mW
+     - 17.42 mW
+     - 289.4 mW
      -
    * - static IR drop, VDD
-     - 0.39% (2.73 mV)
-     - 0.66% (4.64 mV)
+     - 0.39% (2.74 mV)
+     - 0.66% (4.59 mV)
      - tile 1%, top 2%
    * - static IR drop, VSS
-     - 0.35% (2.42 mV)
-     - 0.65% (4.56 mV)
+     - 0.33% (2.32 mV)
+     - 0.64% (4.51 mV)
      - tile 1%, top 2%
 
 The top's power contains its sixteen tiles, each counted with the tile's own
-figure (281.7 mW of the 292 mW). The IR drop is static, with ideal supplies
-at each level's own supply pins, so the drops of the two levels add: 1.05% on
-VDD from the top's M9 pins to a tile's cells, against the 3% per rail that the
-block may take. The chip's grid down to the M9 pins needs a budget of its own.
-The worst spots are a tile's clock leaf buffer (tile) and tile 14's supply
-straps (top).
+figure (278.7 mW of the 289.4 mW). It is taken from the top's partial run
+that recorded its figures after the tile's whole run. The IR drop is static,
+with ideal supplies at each level's own supply pins, so the drops of the two
+levels add: 1.05% on VDD from the top's M9 pins to a tile's cells,
+against the 3% per rail that the block may take. The chip's grid down to the
+M9 pins needs a budget of its own. The worst spots are a tile's clock leaf
+buffer (tile) and the centre of u_tile_14 at (950.1, 269.5) µm (top).
 
-The project's own IR model, at SS with every net but the clocks toggling 0.2
-times a cycle and every clock net toggling every cycle, gives 2.0% in the tile
-(T15) and 2.1% at the top (P18), and 4.2% together. That model counts the
-gated clocks as always running and fails both levels' shares
-(``runs/ir_drop_own_model.rst``). SLVT cells are 11.7% of the tile's cells
-and 9.6% of the top's, against the limit of 35%.
+The project's own vectorless IR model, which counted every gated clock as
+always running and failed both levels' shares on T15 and P18, was withdrawn
+and not run on T16 and P22 (``runs/ir_drop_own_model.rst``). SLVT cells are
+12.7% of the tile's cells and 17.2% of the top's, against the limit of 35%
+(layout targets, T16 and P22).
 
 
 Clocks
@@ -236,55 +240,55 @@ arrival, as the top balances its tree against the tile's.
      - port register skew
    * - clk_core, cfp_top
      - SS
-     - 509 to 624 ps
-     - 601.6 ps
-     - 23.3 ps (1,623 registers)
+     - 539 to 652 ps
+     - 628.2 ps
+     - 13.8 ps (1,623 registers)
    * - clk_core, cfp_top
      - TT
-     - 409 to 504 ps
-     - 485.0 ps
-     - 19.4 ps
+     - 430 to 528 ps
+     - 507.1 ps
+     - 15.7 ps
    * - clk_core, cfp_top
      - FF
-     - 355 to 442 ps
-     - 424.5 ps
-     - 17.3 ps
+     - 373 to 463 ps
+     - 443.8 ps
+     - 17.8 ps
    * - clk_fabric, cfp_top
      - SS
-     - 68 to 75 ps
-     - 84.2 ps
-     - 0.9 ps (106 registers)
+     - 66 to 73 ps
+     - 82.1 ps
+     - 0.9 ps (105 registers)
    * - clk_fabric, cfp_top
      - TT
-     - 53 to 58 ps
-     - 64.4 ps
+     - 52 to 57 ps
+     - 63.2 ps
      - 0.8 ps
    * - clk_fabric, cfp_top
      - FF
-     - 45 to 50 ps
-     - 53.7 ps
-     - 0.8 ps
+     - 45 to 49 ps
+     - 53.3 ps
+     - 0.9 ps
    * - clk_core, cfp_tile
      - SS
-     - 206 to 251 ps
-     - 238.7 ps
-     - 10.0 ps (130 registers)
+     - 201 to 252 ps
+     - 236.2 ps
+     - 12.8 ps (130 registers)
    * - clk_core, cfp_tile
      - TT
-     - 161 to 193 ps
-     - 183.7 ps
-     - 4.5 ps
+     - 155 to 192 ps
+     - 181.3 ps
+     - 10.0 ps
    * - clk_core, cfp_tile
      - FF
-     - 135 to 162 ps
-     - 154.7 ps
-     - 3.6 ps
+     - 131 to 162 ps
+     - 152.1 ps
+     - 8.7 ps
 
-The insertion is the model's value for the sharpest clock edge of its table,
-the arrival and the skew are the sign-off's (clocks check and figures,
-558f5c7). The port register skew is the largest distance of a port register's
-clock arrival from the mean, against a limit of 46.9 ps on clk_core and 125 ps
-on clk_fabric in func.
+The insertion is the model's value for the sharpest clock edge of its table
+(T16's and P22's models), the arrival and the skew are the sign-off's (clocks
+check and figures of the release runs, T16 and P22). The port register skew is
+the largest distance of a port register's clock arrival from the mean, against
+a limit of 46.9 ps on clk_core and 125 ps on clk_fabric in func.
 
 
 Port budgets
@@ -351,28 +355,32 @@ func).
    :widths: 34 33 33
 
    * - slack at SS, func
-     - sign-off, flat (558f5c7)
+     - sign-off, flat (T16, P22)
      - SS Liberty model (hand-off check)
    * - cfp_top setup, inputs
-     - 1.6 ps (price_ready)
-     - 17.2 ps (slice_strikes[3]), 21.1 ps at price_ready
+     - 31.0 ps (slice_last)
+     - 52.2 ps (slice_data[109]), 58.4 ps at slice_last
    * - cfp_top setup, outputs
-     - 187.3 ps (price_data[13])
-     - 204.7 ps (price_data[13])
+     - 119.7 ps (price_data[57])
+     - 117.4 ps (price_data[15]), 123.3 ps at
+       price_data[57]
    * - cfp_top hold, outputs
-     - 130.6 ps (ahb_hrdata[30])
-     - 35.9 ps (slice_ready), 91.6 ps at ahb_hrdata[30]
+     - 128.4 ps (ahb_hrdata[18])
+     - 41.6 ps (price_valid), 90.1 ps at
+       ahb_hrdata[18]
    * - cfp_tile setup, outputs
-     - 205.9 ps (scan_out[0])
-     - 234.8 ps (scan_out[0])
+     - 207.0 ps (scan_out[0])
+     - 241.8 ps (scan_out[0])
    * - cfp_tile hold, outputs
-     - 128.0 ps (scan_out[3])
-     - 66.1 ps (scan_out[3])
+     - 120.7 ps (scan_out[3])
+     - 59.2 ps (scan_out[3])
 
-The sign-off's worst setup path of the top, 1.6 ps, is a port path (price_ready
-to the egress), so the top's setup slack at SS is that of its price_ready
-budget. The models read the port slack up to 29 ps more optimistic in setup
-and up to 62 ps more pessimistic in hold than the sign-off's flat timing.
+The sign-off's worst setup path of the top, 31.0 ps, is a port path from
+slice_last into the ingress (u_ingress.hold_q[73]), so the top's setup slack at
+SS is that of its slice input budget. The models read the port slack up to
+34.8 ps (the tile's scan_out[0]) more optimistic in setup and up to
+61.5 ps (the tile's scan_out[3]) more pessimistic in hold than the sign-off's flat
+timing.
 
 
 Resets
@@ -384,8 +392,8 @@ must stay asserted for at least 24 clk_core cycles and at least 8 clk_fabric
 cycles, whichever is longer (22.5 ns at the nominal clocks), with both clocks
 running. Either may be asserted alone. The ready and valid outputs of a domain
 fall as its reset is asserted, within two clk_core cycles or one clk_fabric
-cycle (``make reset-assertion-top``, P18: 1,139.9 ps and 730.8 ps of slack on
-slice_ready and price_valid, 938.3 ps and 937.9 ps on ahb_hreadyout and
+cycle (``make reset-assertion-top``, P22: 924.3 ps and 758.0 ps of slack on
+slice_ready and price_valid, 882.0 ps and 880.0 ps on ahb_hreadyout and
 ahb_hresp, at SS), and no transfer completes at the edge where the logic
 behind a port is reset. The effects of each reset at the ports are listed in
 the interface description (section Resets). In test_mode the synchronizers
@@ -411,7 +419,7 @@ the reset synchronizers is on a chain, and chains never mix clocks.
    * - 0 to 15
      - clk_core
      - scan_in[k] to scan_out[k]
-     - 16,270 each, chain 15 16,255
+     - 16,271 each, chain 15 16,256
    * - 16
      - clk_fabric
      - scan_in[16] to scan_out[16]
@@ -419,12 +427,12 @@ the reset synchronizers is on a chain, and chains never mix clocks.
    * - tile chains 0 to 3
      - clk_core
      - tile scan_in[j] to scan_out[j]
-     - 3,930 to 3,932
+     - 3,931 to 3,932
 
 Chain k runs through tile k's four chains in order and through part of the
 top's clk_core registers. The lengths are those traced and shifted at gate
 level through the routed netlists (``make scan-shift-tile scan-shift-top``,
-T15 and P18).
+T16 and P22).
 
 
 Hand-off views
@@ -435,7 +443,7 @@ commit, and ``scripts/handoff_manifest.py`` lists each file with its size,
 SHA-256, the make target that made it and the commit in
 ``runs/handoff_manifest.rst``. SS is 0.63 V and 100 °C, TT 0.70 V and 25 °C,
 and FF 0.77 V and 0 °C, as in the ASAP7 libraries. The sizes are those of the
-views of 558f5c7's layouts.
+views of T16 and P22.
 
 .. list-table::
    :header-rows: 1
@@ -448,11 +456,11 @@ views of 558f5c7's layouts.
    * - cfp_top.gds
      - the routed top with the tile's layout merged in
      - final-top
-     - 180.4 MB
+     - 185.5 MB
    * - cfp_tile.gds
      - the routed tile
      - final-tile
-     - 95.3 MB
+     - 95.1 MB
    * - cfp_top.lef, cfp_tile.lef
      - abstracts with pins, obstructions and supply pins
      - views-top, views-tile
@@ -469,7 +477,7 @@ views of 558f5c7's layouts.
    * - cfp_top.v, cfp_tile.v
      - the final netlists, with scan
      - final-top, final-tile
-     - 5.6 MB, 12.7 MB
+     - 5.7 MB, 12.7 MB
    * - cfp_top_synth.v, cfp_tile_synth.v
      - the synthesized netlists, before scan
      - synth-top, synth-tile
@@ -477,7 +485,7 @@ views of 558f5c7's layouts.
    * - cfp_top.spef, cfp_tile.spef
      - parasitics extracted from the routed layouts, for SS, TT and FF
      - final-top, final-tile
-     - 65.6 MB, 82.3 MB
+     - 74.2 MB, 82.5 MB
    * - cfp_top.func.sdc, .shift.sdc, cfp_tile.func.sdc, .shift.sdc
      - the constraints of each level and mode, as the sign-off reads them
      - handoff
@@ -510,8 +518,9 @@ The SDC files are in ps and fF. They source the sign-off's helper
 (``/opt/signoff/sdc.tcl``) for the mean clock arrival at the port registers,
 which a timer without that helper must replace by a reference pin of its own.
 Every tile's bit-slice registers, 1,258 of them, are at their sites after
-detailed placement and after routing, with a largest move of 0.000 µm, and the
-sixteen tile instances share the one layout.
+detailed placement and after routing, with a largest move of 0.000 µm
+(floorplan check and layout targets, T16), and the sixteen tile instances
+share the one layout.
 
 ``make handoff-check`` reads every view back in a fresh session of the layout
 tool, or of KLayout for the GDS files. It holds each GDS to its top cell, its
@@ -522,7 +531,8 @@ model's pins to the abstract and the netlist's ports. At SS it times each
 model against the port budgets and against the sign-off's slack at the ports
 it names. ``make handoff-check-bad`` damages a copy of the tile's SS model (a
 pin dropped) and of its SPEF (cut at half its length) and shows the check
-failing on each. On the views of 558f5c7's layouts every part passed.
+failing on each. Its result on the views of T16 and P22 is
+a pass of every part but one: the tile's SS model reads scan_out[0] in func mode 34.8 ps more optimistic than the sign-off (241.8 ps against 207.0 ps), beyond the 30 ps that the check allows, so ``make handoff-check`` fails there. That arc of the model must not be trusted to better than the sign-off's figure.
 
 .. list-table::
    :header-rows: 1
@@ -532,34 +542,35 @@ failing on each. On the views of 558f5c7's layouts every part passed.
      - cfp_top
      - cfp_tile
    * - ports, instances
-     - 344, 45,560
-     - 131, 68,291
+     - 344 ports, 46,585 instances
+     - 131 ports, 67,811 instances
    * - nets of two pins or more, nets in the SPEF
-     - 47,481, 47,490
-     - 71,972, 71,987
+     - 48,511 nets for 48,502 of two pins or more
+     - 71,511 nets for 71,496 of two pins or more
    * - drivers without parasitics
-     - 53, all on nets of one pin
-     - 266, all on nets of one pin
+     - 54 drivers without parasitics (nets of one pin: 61), 0 partly annotated
+     - 262 drivers without parasitics (nets of one pin: 276), 0 partly annotated
 
 
 Not checked
 ===========
 
-* DRC ran on 742 of the top's 3,708 windows and on 44 of the tile's 216, and
-  the other windows were not checked. Markers of 16 rules at the top
-  (404,420) and 12 in the tile (18,746) that stock ASAP7 blocks break as well
-  are not judged.
+* DRC ran on 742 of the top's 3,708 windows and
+  on 44 of the tile's 216, and the other windows were not checked. Markers of
+  16 rules at the top (409,211) and 12 in
+  the tile (18,621) that stock ASAP7 blocks break as well are not judged.
 * ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device, and at the top the tiles were traced to their
   pins and not inside.
 * One set of RC rules serves the slow and the fast corner, so wire
-  capacitance is the same at SS, TT and FF (66.47 pF in the tile, 78.00 pF at
-  the top).
+  capacitance is the same at SS, TT and FF (66.68 pF in the tile,
+  93.91 pF at the top).
 * Power and IR drop use activity from a simulation without cell delays, so
   glitch power is left out. The IR drop is static, at TT.
 * The Liberty models are not checked against the layout by the sign-off, and
   the hand-off check compares them with the sign-off's slack only at the ports
   that its report names.
-* The top's sign-off times the tiles by their models. Flat timing across the
-  hierarchy (``make flat-timing``, P18) reads the top's port paths up to
-  34.9 ps short against a reference that takes in the tiles' registers.
+* The top's sign-off times the tiles by their models. Timing across the
+  hierarchy with the tiles' registers in is the project's own flat timing
+  (``make flat-timing``, P22), which gives the top's port paths +8.7 ps in
+  setup at SS and +1.7 ps in hold at FF.
