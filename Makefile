@@ -228,6 +228,7 @@ define handoff_check
 	  HANDOFF_REPORT=$(HANDOFF_CHECK_OUT)/$(1)_netlist.rpt \
 	  $(call layout_script,scripts/handoff_check.tcl,$(HANDOFF_CHECK_OUT)/$(1)_netlist.log) || status=1; \
 	$(foreach corner,SS TT FF,HANDOFF_PART=liberty HANDOFF_CORNER=$(corner) HANDOFF_LEFS=$(firstword $(ASAP7_LEFS)) \
+	  HANDOFF_DRIVER_LIBS="$(ASAP7_SLOW_LIBS)" \
 	  HANDOFF_REPORT=$(HANDOFF_CHECK_OUT)/$(1)_liberty_$(corner).rpt \
 	  $(call layout_script,scripts/handoff_check.tcl,$(HANDOFF_CHECK_OUT)/$(1)_liberty_$(corner).log) || status=1;) \
 	for part in gds abstract netlist liberty_SS liberty_TT liberty_FF; do \

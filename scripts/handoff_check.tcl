@@ -306,6 +306,11 @@ switch $::env(HANDOFF_PART) {
     set corner [string tolower $::env(HANDOFF_CORNER)]
     set lib $views/${level}_$corner.lib
     read_view liberty $lib {read_liberty $lib}
+    if {$corner eq "ss"} {
+      foreach kit_lib $::env(HANDOFF_DRIVER_LIBS) {
+        read_liberty $kit_lib
+      }
+    }
     foreach lef $::env(HANDOFF_LEFS) {
       read_lef $lef
     }
@@ -362,6 +367,20 @@ switch $::env(HANDOFF_PART) {
       }
       # the model's clock pins carry the insertion delay, which only a propagated clock takes in
       set_propagated_clock [all_clocks]
+
+      # The model's arcs are tables over the pin's slew and load, so the ports get the sign-off's driver
+      # and load. Without them an output arc is read at the pin's own 0.2 fF.
+      foreach entry $expect(environment) {
+        lassign $entry pattern driver load
+        set matched [lmap name [dict keys $ports] {if {[string match $pattern $name]} {set name} else continue}]
+        foreach name $matched {
+          if {[dict get $ports $name] eq "input" && $driver ne "-"} {
+            set_driving_cell -lib_cell $driver -pin Y [get_ports $name]
+          } elseif {[dict get $ports $name] eq "output" && $load ne "-"} {
+            set_load $load [get_ports $name]
+          }
+        }
+      }
       set_timing_derate -early -cell_delay [expr {1.0 - $::env(HANDOFF_DERATE)}]
       set_timing_derate -late -cell_delay [expr {1.0 + $::env(HANDOFF_DERATE)}]
       set timed [dict create]
@@ -419,9 +438,15 @@ switch $::env(HANDOFF_PART) {
       result INFO untimed_checks "$untimed port checks with no path through the model"
 
       # and agrees with the sign-off at the ports that its slack report names
+      set paths [open [file rootname $::env(HANDOFF_REPORT)]_paths.rpt w]
       foreach entry $expect(slacks) {
         lassign $entry direction name check signed item
         set slack [port_slack $direction $name $check]
+        set side [expr {$direction eq "in" ? "-from" : "-to"}]
+        puts $paths "$item at $name, sign-off slack $signed ps\n"
+        with_output_to_variable text {report_checks $side [get_ports $name] -path_delay $check \
+          -format full_clock_expanded -fields {slew cap} -digits 2}
+        puts $paths $text
         if {$slack eq ""} {
           result FAIL "signoff $item" "no path at $name in the model"
           continue
@@ -431,6 +456,7 @@ switch $::env(HANDOFF_PART) {
         result [expr {$ok ? "PASS" : "FAIL"}] "signoff $item" [format "%s: model %.1f ps, sign-off %.1f ps, %+.1f ps (from -%s to +%s)" \
           $name $slack $signed $difference $::env(HANDOFF_PESSIMISM_PS) $::env(HANDOFF_OPTIMISM_PS)]
       }
+      close $paths
     }
   }
 

@@ -88,6 +88,12 @@ def main():
             sys.exit(f"no clock given for the ports {port['name']}")
         budgets.append((port["name"], clock, port["input_ns"][1] * 1000.0, port["output_ns"][1] * 1000.0))
 
+    # the port environment that the sign-off's constraints give every mode
+    environment = [(port["name"], port.get("driver", "-"), port.get("load_ff", "-"))
+                   for port in config["timing"]["port"] if "driver" in port or "load_ff" in port]
+    if not environment:
+        sys.exit(f"{args.config} gives no driver or load for the ports")
+
     slacks = [entry for entry in port_slacks(report, args.corner)
               if not any(fnmatch.fnmatchcase(entry[1], pattern) for pattern in args.exclude)]
 
@@ -100,6 +106,7 @@ def main():
         f"set expect(clocks) {tcl_list(clocks)}",
         f"set expect(budgets) {tcl_list(budgets)}",
         f"set expect(exclude) {{{' '.join(args.exclude)}}}",
+        f"set expect(environment) {tcl_list(environment)}",
         f"set expect(slacks) {tcl_list(slacks)}",
     ]
     Path(args.out).write_text("\n".join(lines) + "\n")
