@@ -4,6 +4,9 @@ SEED ?= 1
 
 include flow/flow.mk
 
+# proofs of the surviving mutants at their units
+-include $(wildcard formal/survivors/*.mk)
+
 .PHONY: all model cases unit unit-cordic unit-rotator unit-io unit-tile equiv-tile bench early ci ci-bench-top ci-bench-tile ci-crossings-top signoff signoff-tile signoff-top own-checks handoff
 
 all: handoff
@@ -59,7 +62,11 @@ equiv-tile: place-tile
 	$(call equivalence,cfp_tile,$(TILE_RESULTS)/3_place.odb,$(TILE_RTL),clk_core,$(TILE_BUILD)/stages,$(TILE_BUILD)/equiv)
 
 # sign-off: the installed command judges; each partial run has its own folder
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
+
+# The top's faults check builds one testbench of the whole top for each job, at 7.3 GB each, beside the
+# command's own 10 GB. Four jobs fit in 47 GB; six ran out of memory.
+TOP_SIGNOFF_JOBS ?= 4
 
 bench:
 	$(SIGNOFF) run signoff/cfp_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.bench
@@ -132,7 +139,7 @@ signoff-tile: final-tile
 	$(SIGNOFF) run signoff/cfp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile final-top
-	$(SIGNOFF) run signoff/cfp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/cfp_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 ROUTED_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
 OWN_CHECKS = scan-shift-tile scan-shift-top four-state flat-timing-tile flat-timing \
