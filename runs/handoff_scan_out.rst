@@ -57,56 +57,72 @@ derates gives 448.2 ps. With the check's 5% derate and the sign-off's driver, th
      - 486.3
      - 433.9
      - 486.2
-   * - required: 937.5 − 28 uncertainty − 470 budget + clock arrival
-     - 689.5 (reference pin, late, 250.0)
-     - 675.7 (mean arrival 236.2)
-     - 675.7 (mean arrival 236.2)
+   * - clock arrival that the 470 ps budget counts from
+     - 250.0 (reference register, late)
+     - 236.2 (mean)
+     - 248.0 (mean, late)
+   * - required: 937.5 − 28 uncertainty − 470 budget + that arrival
+     - 689.5
+     - 675.7
+     - 687.5
    * - slack
      - 203.2 (sign-off's run: 207.0)
      - 241.8
-     - 189.5
+     - 201.3
    * - against the sign-off's 207.0
      -
      - +34.8
-     - −17.5
+     - −5.7
 
-The remaining 17.5 ps lie on the capture side. The check counts the budget from the sign-off's mean
-clock arrival (midway between early and late), while the sign-off's output delay counts from its
-reference pin's late arrival, 13.8 ps later. The other 3.9 ps are the difference between this session
-and the sign-off's own run. Both make the check pessimistic.
+A second difference lay on the capture side. The sign-off's SDC counts each budget from a reference
+register chosen by ``at_mean_arrival``, and its arrival is derated like any clock path, late in setup
+and early in hold (249.97 ps here, 5% over its underated 238.07 ps). The check counted from the
+sign-off's mean arrival (236.2 ps), which lies midway between early and late. This made the check
+pessimistic at outputs in setup and optimistic at inputs in setup, where the top's slice_last read
+27.4 ps optimistic. The remaining 5.7 ps are the difference between the reference register and the
+mean, and between this session and the sign-off's own run.
 
 Fix
 ---
 
-The cause lies in the check, so the views, the top's synthesis and its layout are unchanged. The
+Both causes lie in the check, so the views, the top's synthesis and its layout are unchanged. The
 check now takes each port's driver and load from the ``[[timing.port]]`` entries of the sign-off's
-configuration (BUFx2_ASAP7_75t_R and 10 fF at both levels), applies them in the SS session, and
-writes each compared path to ``LEVEL_liberty_SS_paths.rpt``.
+configuration (BUFx2_ASAP7_75t_R and 10 fF at both levels), derates the mean clock arrival by the
+same 5% as the clock paths (late for max checks, early for min checks), and writes each compared
+path to ``LEVEL_liberty_SS_paths.rpt``. The driver and load came first (commit 1a34123), and the
+release 1.1 run's views were read back with that check. The derated arrival followed, and the same
+views were read back again.
 
 .. list-table:: Model against sign-off at the compared ports (ps, model minus sign-off)
    :header-rows: 1
 
    * - port and check
      - check of 1.0
-     - check now
+     - with the port driver and load
+     - and the derated arrival
    * - tile scan_out[0], output setup
      - +34.8
      - −17.5
+     - −5.7
    * - tile scan_out[3], output hold
      - −61.5
      - −18.6
+     - −6.8
    * - top slice_last, input setup
      - +27.4
      - +27.4
+     - −4.0
    * - top price_data[57], output setup
      - +3.6
      - −36.3
+     - −4.9
    * - top ahb_hrdata[18], output hold
      - −38.4
      - −5.4
+     - −1.3
 
-The allowance stays at +30/−70 ps. The top's slice_last is now the arc nearest to it, 27.4 ps
-optimistic, and the port environment does not move it. It has not been taken apart.
+Every compared arc of both models now lies within 7 ps of the sign-off, on the pessimistic side. The
+allowance stays at +30/−70 ps.
 
 Path reports
 ------------
@@ -149,5 +165,5 @@ Model side, the check now::
                             486.17   data arrival time
                     937.50  937.50   clock clk_core (rise edge)
                     -28.00  909.50   clock uncertainty
-                   -233.80  675.70   output external delay
-                            189.53   slack (MET)
+                   -221.99  687.51   output external delay
+                            201.34   slack (MET)

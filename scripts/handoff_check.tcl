@@ -386,7 +386,11 @@ switch $::env(HANDOFF_PART) {
       set timed [dict create]
       foreach budget $expect(budgets) {
         lassign $budget pattern clock input output
+        # The sign-off's budgets count from a reference register whose arrival is derated like any clock
+        # path, late in setup and early in hold, so the mean arrival is derated the same way here.
         set mean [dict get $arrival $clock]
+        set late [expr {$mean * (1.0 + $::env(HANDOFF_DERATE))}]
+        set early [expr {$mean * (1.0 - $::env(HANDOFF_DERATE))}]
         foreach name [dict keys $ports] {
           if {![string match $pattern $name] || [dict exists $timed $name] || [dict exists $arrival $name]} {
             continue
@@ -396,11 +400,11 @@ switch $::env(HANDOFF_PART) {
           }
           dict set timed $name $clock
           if {[dict get $ports $name] eq "input"} {
-            set_input_delay -clock $clock -max [expr {$input + $mean}] [get_ports $name]
-            set_input_delay -clock $clock -min $mean [get_ports $name]
+            set_input_delay -clock $clock -max [expr {$input + $late}] [get_ports $name]
+            set_input_delay -clock $clock -min $early [get_ports $name]
           } else {
-            set_output_delay -clock $clock -max [expr {$output - $mean}] [get_ports $name]
-            set_output_delay -clock $clock -min [expr {-$mean}] [get_ports $name]
+            set_output_delay -clock $clock -max [expr {$output - $late}] [get_ports $name]
+            set_output_delay -clock $clock -min [expr {-$early}] [get_ports $name]
           }
         }
       }
