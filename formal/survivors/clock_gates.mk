@@ -1,0 +1,63 @@
+CLOCK_GATES = formal/survivors/clock_gates
+CLOCK_GATES_BUILD = build/formal/clock_gates
+CLOCK_GATES_CHECK = $(CLOCK_GATES)/check.sh
+ROTATOR_RTL = rtl/cfp_add.sv rtl/cfp_csa_tree.sv rtl/cfp_mul.sv rtl/cfp_cordic_stage.sv rtl/cfp_strike_rot.sv
+STRIKE_PATH_RTL = $(ROTATOR_RTL) rtl/cfp_strike_acc.sv $(CLOCK_GATES)/strike_path.sv
+CMA_RTL = rtl/cfp_add.sv rtl/cfp_csa_tree.sv rtl/cfp_mul.sv rtl/cfp_cma.sv
+
+.PHONY: proofs-clock_gates proof-tile-7 proof-tile-96 proof-top-99 control-clock_gates proof-clock_gates-control \
+  difference-tile-7 difference-tile-96 difference-top-99 path-tile-7 path-tile-96
+
+# survivors: each unit's outputs as the tile reads them, the rotator's with the stage invariants
+ROTATOR_PROOF = LEMMAS=rotator PROOF_ABC="orpos; scorr; pdr -v -T 900"
+STRIKE_PATH_PROOF = LEMMAS=strike_path PROOF_ABC="orpos; scorr; pdr -v -T 900"
+
+proofs-clock_gates: proof-tile-7 proof-tile-96 proof-top-99
+
+proof-tile-7:
+	$(ROTATOR_PROOF) $(CLOCK_GATES_CHECK) prove $(CLOCK_GATES_BUILD)/tile-7 cfp_strike_rot strike_rot_read_miter \
+	  tests/survivors/tile7_rot_gate_term.patch $(ROTATOR_RTL)
+
+proof-tile-96:
+	$(ROTATOR_PROOF) $(CLOCK_GATES_CHECK) prove $(CLOCK_GATES_BUILD)/tile-96 cfp_strike_rot strike_rot_read_miter \
+	  tests/survivors/tile96_rot_gate_open.patch $(ROTATOR_RTL)
+
+proof-top-99:
+	$(CLOCK_GATES_CHECK) prove $(CLOCK_GATES_BUILD)/top-99 cfp_cma cma_read_miter \
+	  tests/survivors/mutant99_cma_result_gate.patch $(CMA_RTL)
+
+# the bare units, every output in every cycle: these pass when a difference is found
+difference-tile-7:
+	$(CLOCK_GATES_CHECK) differ $(CLOCK_GATES_BUILD)/unit-tile-7 cfp_strike_rot strike_rot_miter \
+	  tests/survivors/tile7_rot_gate_term.patch $(ROTATOR_RTL)
+
+difference-tile-96:
+	$(CLOCK_GATES_CHECK) differ $(CLOCK_GATES_BUILD)/unit-tile-96 cfp_strike_rot strike_rot_miter \
+	  tests/survivors/tile96_rot_gate_open.patch $(ROTATOR_RTL)
+
+difference-top-99:
+	$(CLOCK_GATES_CHECK) differ $(CLOCK_GATES_BUILD)/unit-top-99 cfp_cma cma_miter \
+	  tests/survivors/mutant99_cma_result_gate.patch $(CMA_RTL)
+
+# the rotator and its reader, cfp_strike_acc, with every output compared in every cycle
+path-tile-7:
+	$(STRIKE_PATH_PROOF) $(CLOCK_GATES_CHECK) prove $(CLOCK_GATES_BUILD)/path-tile-7 strike_path strike_path_miter \
+	  tests/survivors/tile7_rot_gate_term.patch $(STRIKE_PATH_RTL)
+
+path-tile-96:
+	$(STRIKE_PATH_PROOF) $(CLOCK_GATES_CHECK) prove $(CLOCK_GATES_BUILD)/path-tile-96 strike_path strike_path_miter \
+	  tests/survivors/tile96_rot_gate_open.patch $(STRIKE_PATH_RTL)
+
+# controls: real faults in the same units, run on the same miters; control-clock_gates passes only
+# when both miters fail, and proof-clock_gates-control is the same proof, which must fail
+control-clock_gates:
+	LEMMAS=rotator $(CLOCK_GATES_CHECK) differ $(CLOCK_GATES_BUILD)/control-rotator cfp_strike_rot strike_rot_read_miter \
+	  $(CLOCK_GATES)/control_rot_gate_term.patch $(ROTATOR_RTL)
+	$(CLOCK_GATES_CHECK) differ $(CLOCK_GATES_BUILD)/control-cma cfp_cma cma_read_miter \
+	  $(CLOCK_GATES)/control_cma_result_gate.patch $(CMA_RTL)
+
+proof-clock_gates-control:
+	$(ROTATOR_PROOF) $(CLOCK_GATES_CHECK) prove $(CLOCK_GATES_BUILD)/control-rotator cfp_strike_rot strike_rot_read_miter \
+	  $(CLOCK_GATES)/control_rot_gate_term.patch $(ROTATOR_RTL)
+	$(CLOCK_GATES_CHECK) prove $(CLOCK_GATES_BUILD)/control-cma cfp_cma cma_read_miter \
+	  $(CLOCK_GATES)/control_cma_result_gate.patch $(CMA_RTL)

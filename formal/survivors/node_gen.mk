@@ -1,0 +1,36 @@
+NODE_GEN_FORMAL := formal/survivors/node_gen
+NODE_GEN_CHECK  := $(NODE_GEN_FORMAL)/check.sh
+NODE_GEN_INPUTS := PARENT_START PARENT_SLICE
+
+.PHONY: proofs-node_gen proof-tile-92 proof-tile-98 proof-tile-103 proof-tile-106 proof-top-103
+.PHONY: proof-node_gen-control control-node_gen
+
+proofs-node_gen: proof-tile-92 proof-tile-98 proof-tile-103 proof-tile-106 proof-top-103
+
+proof-tile-92:
+	$(NODE_GEN_CHECK) tile-92 tests/survivors/tile92_u_prepared_step.patch $(NODE_GEN_INPUTS)
+
+proof-tile-98:
+	$(NODE_GEN_CHECK) tile-98 tests/survivors/tile98_u_entry_gate_reset.patch $(NODE_GEN_INPUTS)
+
+proof-tile-103:
+	$(NODE_GEN_CHECK) tile-103 tests/survivors/tile103_outstanding_reset.patch $(NODE_GEN_INPUTS)
+
+proof-tile-106:
+	$(NODE_GEN_CHECK) tile-106 tests/survivors/tile106_lu_gate_reset.patch $(NODE_GEN_INPUTS)
+
+proof-top-103:
+	$(NODE_GEN_CHECK) top-103 tests/survivors/mutant103_node_gen_suh.patch $(NODE_GEN_INPUTS)
+
+# a real fault, so this proof must fail
+proof-node_gen-control:
+	$(NODE_GEN_CHECK) control-running $(NODE_GEN_FORMAL)/control_running_reset.patch $(NODE_GEN_INPUTS)
+
+# passes only when the control's miter fails, then writes its trace
+control-node_gen:
+	status=0; \
+	$(NODE_GEN_CHECK) control-running $(NODE_GEN_FORMAL)/control_running_reset.patch $(NODE_GEN_INPUTS) || status=$$?; \
+	test $$status -eq 1
+	status=0; \
+	ENGINE=sby $(NODE_GEN_CHECK) control-running $(NODE_GEN_FORMAL)/control_running_reset.patch $(NODE_GEN_INPUTS) || status=$$?; \
+	test $$status -eq 1
