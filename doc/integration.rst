@@ -359,28 +359,31 @@ func).
      - SS Liberty model (hand-off check)
    * - cfp_top setup, inputs
      - 31.0 ps (slice_last)
-     - 52.2 ps (slice_data[109]), 58.4 ps at slice_last
+     - 25.1 ps (slice_data[109]), 27.0 ps at slice_last
    * - cfp_top setup, outputs
      - 119.7 ps (price_data[57])
-     - 117.4 ps (price_data[15]), 123.3 ps at
+     - 109.7 ps (price_data[15]), 114.8 ps at
        price_data[57]
    * - cfp_top hold, outputs
      - 128.4 ps (ahb_hrdata[18])
-     - 41.6 ps (price_valid), 90.1 ps at
+     - 107.5 ps (price_valid), 127.2 ps at
        ahb_hrdata[18]
    * - cfp_tile setup, outputs
      - 207.0 ps (scan_out[0])
-     - 241.8 ps (scan_out[0])
+     - 201.3 ps (scan_out[0])
    * - cfp_tile hold, outputs
      - 120.7 ps (scan_out[3])
-     - 59.2 ps (scan_out[3])
+     - 113.9 ps (scan_out[3])
 
 The sign-off's worst setup path of the top, 31.0 ps, is a port path from
 slice_last into the ingress (u_ingress.hold_q[73]), so the top's setup slack at
-SS is that of its slice input budget. The models read the port slack up to
-34.8 ps (the tile's scan_out[0]) more optimistic in setup and up to
-61.5 ps (the tile's scan_out[3]) more pessimistic in hold than the sign-off's flat
-timing.
+SS is that of its slice input budget. Timed with the sign-off's port driver
+(BUFx2_ASAP7_75t_R) and load (10 fF), and with the budgets counted from the
+mean clock arrival derated as the clock paths are, the models read the port
+slack from 1.3 ps to 6.8 ps more pessimistic than the sign-off at every port
+that the sign-off names (``runs/handoff_scan_out.rst``). A model's arc is a
+table over the pin's slew and load, so an integration that times the block
+at another load gets another delay.
 
 
 Resets
@@ -531,8 +534,8 @@ model's pins to the abstract and the netlist's ports. At SS it times each
 model against the port budgets and against the sign-off's slack at the ports
 it names. ``make handoff-check-bad`` damages a copy of the tile's SS model (a
 pin dropped) and of its SPEF (cut at half its length) and shows the check
-failing on each. Its result on the views of T16 and P22 is
-a pass of every part but one: the tile's SS model reads scan_out[0] in func mode 34.8 ps more optimistic than the sign-off (241.8 ps against 207.0 ps), beyond the 30 ps that the check allows, so ``make handoff-check`` fails there. That arc of the model must not be trusted to better than the sign-off's figure.
+failing on each. On the views of T16 and P22, as release 1.1 built them, every
+part of both levels passes.
 
 .. list-table::
    :header-rows: 1
