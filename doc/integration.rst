@@ -12,16 +12,15 @@ function, the configuration range and the accuracy are given in the
 specification. The ports and registers are specified in the interface
 description.
 
-The block is delivered as the layouts of release 1.0, tile run T16 and top
-run P22, which were built in one build folder, started empty in a fresh
-clone. The tile's whole sign-off run with the release bars ends in SIGNOFF
-PASS with 29 items, and the top's in SIGNOFF PASS with 31 items
-(``runs/signoff_cfp_tile.json``, ``runs/signoff_cfp_top.json``). Every figure
-below names the run that gave it. Figures of the sign-off are from the release
-runs, which are the tile's whole run and, for the top, its whole run and the
-partial runs that recorded its figures (``make record``). Figures of the
-hand-off check are from ``make handoff-check`` on the views that
-``make handoff`` wrote from T16 and P22.
+The block is delivered as the layouts of release 1.1 (commit a71a481), tile
+run T16 and top run P22, which one ``make signoff`` built and signed off from
+an empty build folder in a fresh clone (``runs/release_1_1.rst``). The tile's
+whole sign-off run with the release bars ends in SIGNOFF PASS with 29 items,
+and the top's in SIGNOFF PASS with 31 items (``runs/signoff_cfp_tile.json``,
+``runs/signoff_cfp_top.json``). Every figure below names the run that gave it.
+Figures of the sign-off are from that release run. Figures of the hand-off
+check are from ``make handoff-check`` of commit e1118ff on the views that the
+release run's ``make handoff`` wrote.
 
 
 Outline and pins

@@ -243,3 +243,7 @@ Not checked
 * P19's whole run was stopped after its clocks check failed, so its other late checks (drc, mutants,
   faults) were not run on it.
 * The vectorless IR model of ``ir_drop_own_model.rst`` was not run on T16 or P22.
+
+The release 1.1 run (``release_1_1.rst``) built T16 and P22 again from an empty build folder and gave
+the same figures, except the bench's simulation time. Its sign-off output now stands in
+``signoff_cfp_tile.txt`` and ``signoff_cfp_top.txt``.

@@ -428,13 +428,15 @@ Records:
 * ``reset_crossing.rst``: runs P16 to P18.
 * ``floorplan_guides.rst``: runs T17, P20 and P21.
 * ``closing.rst``: runs T16, P19 and P22, and the whole sign-off runs of T16 and P22.
+* ``handoff_scan_out.rst``: the tile model's arc at scan_out[0] against the sign-off, and the hand-off check's fix.
+* ``release_1_1.rst``: the one ``make signoff`` of release 1.1, which built T16 and P22 again.
 
 T15 and P18 were built again at commit 558f5c7, whose RTL change is a
 simulator directive: both synthesized netlists are byte-identical to those
 before it, the tile's routed DEF has the hash that its sign-off report gave
 before (e78bc9e8…), and the project's own checks of the rebuilt top give
 P18's figures again. Their sign-off figures are compared with those of T16
-and P22 in ``closing.rst``. The whole sign-off runs of T16 and P22, with the
+and P22 in ``closing.rst``. The whole sign-off runs of T16 and P22 in the release 1.1 run, with the
 release bars, are in ``signoff_cfp_tile.txt`` and ``signoff_cfp_top.txt``,
 with their reports in ``signoff_cfp_tile.json`` and ``signoff_cfp_top.json``.
 
