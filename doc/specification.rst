@@ -1330,6 +1330,41 @@ Static IR drop is limited to 3% per rail, shared as 1% in the tile and 2% at
 the top because the drops add. SLVT cells are at most 35% of the cells at each
 level.
 
+Revision 1.2 cuts the tile's energy in the sustained workload by a tenth at
+the same clock, outline and function. The figures are those of the sign-off's
+power item: the typical corner, with the activity of the workload run on the
+routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - level
+     - figure
+     - revision 1.1
+     - revision 1.2
+   * - cfp_tile
+     - energy over the workload run
+     - 32.70 nJ
+     - at most 29.43 nJ
+   * - cfp_tile
+     - mean power over the workload run
+     - 17.42 mW
+     - at most 15.68 mW
+   * - cfp_top
+     - mean power, tiles included
+     - 289.4 mW
+     - at most 261.5 mW
+   * - cfp_top
+     - the top's own logic (power less the tiles')
+     - 10.66 mW
+     - at most 10.7 mW
+
+Energy is the main figure, because a longer run lowers the mean power with no
+work saved. The slice time stays at 673 cycles and the interval between
+slices at 646 cycles in the sustained testbench run, as in revision 1.1, so
+the workload run keeps its length.
+
 
 Accuracy
 ========
