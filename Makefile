@@ -134,6 +134,27 @@ record-tile: final-tile
 
 record-top: final-top
 	$(SIGNOFF) run signoff/cfp_top.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.record
+	$(MAKE) --no-print-directory own-logic-power-top OWN_LOGIC_REPORT=build/signoff/cfp_top.record/report.json
+
+# the top's own logic, power_mw less the tiles' macro_power_mw, against revision 1.2's target
+OWN_LOGIC_REPORT ?= build/signoff/cfp_top/report.json
+OWN_LOGIC_MAX_MW = 10.7
+
+.PHONY: own-logic-power-top
+own-logic-power-top:
+	$(PYTHON) scripts/own_logic_power.py $(OWN_LOGIC_REPORT) --max-mw $(OWN_LOGIC_MAX_MW)
+
+# Power before routing: the sign-off's power item on the tile after the clock tree, whose signal nets have
+# no wires yet, so the figure compares layouts at this stage and is no estimate of the routed power.
+.PHONY: power-estimate-tile
+$(TILE_BUILD)/cts.def: export DEF_ODB = $(TILE_RESULTS)/4_cts.odb
+$(TILE_BUILD)/cts.def: export DEF_FILE = $(TILE_BUILD)/cts.def
+$(TILE_BUILD)/cts.def: $(TILE_BUILD)/cts.done
+	$(call layout_script,flow/common/write_def.tcl,$(TILE_BUILD)/cts_def.log)
+
+power-estimate-tile: $(TILE_BUILD)/cts.def
+	$(SIGNOFF) run signoff/cfp_tile.toml --only power -D layout_def=$(TILE_BUILD)/cts.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/cfp_tile.power_cts
 
 signoff-tile: final-tile
 	$(SIGNOFF) run signoff/cfp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -143,7 +164,7 @@ signoff-top: signoff-tile final-top
 
 ROUTED_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
 OWN_CHECKS = scan-shift-tile scan-shift-top four-state flat-timing-tile flat-timing \
-  layout-targets-tile layout-targets-top reset-assertion-top
+  layout-targets-tile layout-targets-top reset-assertion-top own-logic-power-top
 
 own-checks: final-top
 	@failed=""; \
