@@ -1,9 +1,13 @@
 include = "signoff/cfp_tile.limits.toml"
 design = "designs/cfp_tile.json"
 
+# the layout judged; an earlier stage's DEF estimates power before routing (make power-estimate-tile)
+[vars]
+layout_def = "build/cfp_tile/final.def"
+
 [files]
 synth = "build/cfp_tile/synth.v"
-def = "build/cfp_tile/final.def"
+def = "$layout_def"
 gds = "build/cfp_tile/final.gds"
 
 [[mode]]
@@ -96,3 +100,12 @@ command = "make --no-print-directory layout-targets-tile CHECK_CORNERS=SS"
 says = "layout targets (layout): FAIL (1 failed)"
 release = true
 needs = ["build/cfp_tile/orfs/results/asap7/cfp_tile/base/6_final.odb", "build/cfp_tile/orfs/results/asap7/cfp_tile/base/6_final.spef"]
+
+# power targets of revision 1.2 (Specification, Power): release 1.1 drew 17.42 mW and 32.70 nJ in the workload
+[[goal]]
+figure = "workload_energy_nj"
+max = 29.43
+
+[[goal]]
+figure = "power_mw"
+max = 15.68
