@@ -1320,8 +1320,7 @@ stay out of the chains. The tile has four chains. The top has sixteen clk_core
 chains, each through one tile's four chains and part of the top's registers,
 and one clk_fabric chain, so ``scan_in`` and ``scan_out`` are 17 bits wide.
 Chains never mix clocks. Clock gates are the kit's ICGx1 behind cfp_clock_gate
-with scan_en on the test enable: one per register-file word, per CORDIC stage
-group and per accumulator.
+with scan_en on the test enable. Section Clock gating lists them.
 
 Power
 -----
@@ -1364,6 +1363,461 @@ Energy is the main figure, because a longer run lowers the mean power with no
 work saved. The slice time stays at 673 cycles and the interval between
 slices at 646 cycles in the sustained testbench run, as in revision 1.1, so
 the workload run keeps its length.
+
+
+Clock gating
+============
+
+Revision 1.2 clocks a register only in the cycles in which it may load a new
+value, to cut the energy of the sustained workload (section Power). Every gate
+is the kit's ICGx1 behind cfp_clock_gate, with ``scan_en`` on its test enable,
+and every enable is also asserted while ``rst_n`` is low, so every register
+with a reset sees edges in reset. A register that now holds its value in a
+cycle where it loaded before is read in no such cycle, as each unit's text
+below shows, so the tile's ports carry the same values in every cycle that is
+compared, and no latency, issue slot or cycle count changes.
+
+A register of the CORDIC or of the strike rotator is clocked only in the cycles
+in which it loads an operation. Each pipeline step has its own clock gate, and
+its enable is the valid bit of the register in front of it, so a step is
+clocked once for each operation that passes through it. The valid bits
+themselves are on the ungated clock. A valid bit must see an edge in the cycle
+after its operation has moved on, so that it clears, and behind its own step's
+gate it would hold its last value.
+
+In the CORDIC and the rotator every enable is a
+registered valid bit or a valid bit combined with at most two or three
+registered bits, and none comes from the sequencer's issue choice. No latency
+and no cycle count changes: a CORDIC pass still takes 27 cycles from context
+read to write-back (49 for LOG and EXP), and a strike rotation is still
+accumulated at the end of r+24.
+
+CORDIC stage
+------------
+
+cfp_cordic_stage holds its own gate (``u_gate``), whose enable is the stage's
+``in_valid``. The CORDIC and the rotator instantiate the same stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - registers
+     - clock
+     - loads
+   * - ``x_q``, ``y_q``, ``z_q``, ``side_q``, ``hyperbolic_q``,
+       ``vectoring_q``
+     - ``u_gate``
+     - when ``in_valid`` is 1
+   * - ``valid_q``
+     - ungated
+     - every cycle, cleared in reset
+
+A stage's data registers are read by the next stage, which loads only when the
+stage's ``valid_q`` is 1, that is in the cycle after the stage loaded. Every
+other reader of a stage output qualifies it with the valid bit of that
+position, as listed below. In cycles without an operation the registers hold
+the last operation's values instead of the values computed from the stage in
+front, and nothing reads them then.
+
+CORDIC
+------
+
+In the CORDIC, ``chain_valid[k]`` is the valid bit in front of stage k (index
+0 is the entry register, index k + 1 the output of stage k), and ``reentry``
+is ``chain_valid[21]`` with the first-pass codes 6 or 7 in the side's op
+field. The log family is LOG, LOGR and KLOG (op codes 0, 1 and 5), the only
+functions whose B1 result reads the logarithm side registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - gate
+     - registers
+     - enable (or ``rst_n`` low)
+   * - ``u_gate_capture``
+     - ``capture_*_q`` but ``capture_valid_q``
+     - ``in_valid``
+   * - ``u_gate_f1``
+     - ``f1_*_q`` but ``f1_valid_q``
+     - ``capture_valid_q``
+   * - ``u_gate_entry``
+     - ``entry_*_q`` but ``entry_valid_q``
+     - ``f1_valid_q`` or ``reentry``
+   * - stage k ``u_gate``
+     - the stage's data registers
+     - ``chain_valid[k]``
+   * - ``u_gate_scale``
+     - ``scale_sum_q``, ``scale_carry_q``
+     - ``chain_valid[18]`` and a log-family op in ``chain_side[18]``
+   * - ``u_gate_term``
+     - ``scale_term_q``
+     - ``chain_valid[19]`` and a log-family op in ``chain_side[19]``
+   * - ``u_gate_log``
+     - ``log_sum_q``, ``klog_turns_sum_q``, ``klog_turns_carry_q``,
+       ``angle_w_q``
+     - ``chain_valid[20]`` and a log-family op in ``chain_side[20]``
+   * - ``u_gate_b1``
+     - ``b1_*_q`` but ``b1_valid_q``
+     - ``chain_valid[21]`` and not ``reentry``
+   * - ``u_gate_out``
+     - ``out_func_q``, ``out_tag_q``, ``result_q``
+     - ``b1_valid_q``
+
+The valid bits ``capture_valid_q``, ``f1_valid_q``, ``entry_valid_q``,
+``b1_valid_q``, ``out_valid_q`` and each stage's ``valid_q`` stay on the
+ungated clock. The front gate, the back gate and the seven stage-group gates
+are removed, so the CORDIC has 29 gates in place of 9.
+
+Each gated register is read only in the cycle after a load under its enable:
+
+* F1 reads the capture registers, and F1 loads only when ``capture_valid_q``
+  is 1.
+* The entry multiplexer reads the F1 registers only when ``f1_valid_q`` is 1.
+  A re-entry takes priority over F1 in the multiplexer, as before.
+* ``reentry`` and B1 read the side, x, y and z of stage 20 only when
+  ``chain_valid[21]`` is 1.
+* The logarithm side registers are read by B1 only for a log-family op, one
+  cycle after they loaded for that same pass. The op field does not change
+  from stage 18 to stage 20, so the gates of the three alignments see the
+  same op.
+* B2 reads the B1 registers, and the output registers load only when
+  ``b1_valid_q`` is 1. The sequencer compares ``ahead_tag`` (``b1_tag_q``)
+  only together with ``ahead_valid``.
+* The tile reads ``out_func``, ``out_tag``, ``out_re``, ``out_im`` and
+  ``out_kt`` only under ``out_valid``: for the write port, the constants, the
+  strike phases and the strike queue. Between results these ports now hold the
+  last result.
+
+Strike rotator
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - gate
+     - registers
+     - enable (or ``rst_n`` low)
+   * - ``u_gate_queue``
+     - ``entry_uf_q``, ``entry_x0_q``, ``entry_theta_q``, ``entry_full_q``,
+       ``tail_q``, ``fill_q``, ``head_q``, ``space_q``, ``head_full_q``,
+       ``head_fill_q``, ``node_uf_q``, ``node_x0_q``, ``node_theta_q``,
+       ``node_index_q``, ``first_node_q``, ``last_node_q``, ``strikes_q``,
+       ``nodes_q``
+     - ``fin_issue``, ``fin_valid``, ``start`` or ``slice_start``
+   * - ``u_gate_front``
+     - the issue, product and start registers with their valid bits, and
+       ``strike_q``
+     - ``issue``, ``issue_valid_q``, ``product_valid_q`` or
+       ``chain_valid[0]`` (unchanged)
+   * - stage k ``u_gate``
+     - the stage's data registers
+     - ``chain_valid[k]``
+
+Each register behind ``u_gate_queue`` keeps its own load condition, and the
+gate only removes the cycles in which none of the four events occurs. In such
+a cycle the queue's state does not change, and ``head_full_q`` and
+``head_fill_q``, which are registered from the queue's next state, would
+reload their own values. ``strike_q`` is read only while ``busy_q`` is 1,
+which follows an issue cycle, and the front gate is enabled in every issue
+cycle. The rotations of a node issue in consecutive cycles, so the front's
+enable adds only three cycles to a node's sixteen and stays as it is.
+
+``busy_q`` and each stage's ``valid_q`` stay on the ungated clock. The seven
+stage-group gates are removed, so the rotator has 23 gates in place of 8.
+
+The accumulators read ``acc_strike``, ``acc_value`` and ``acc_load`` only when
+``acc_valid`` is 1, and ``last_done`` is qualified by the valid bit of stage
+20, so the stale stage-20 registers between rotations are never read.
+
+Multiply-add
+------------
+
+An operation issued in cycle t moves down one stage a cycle, and the valid
+bits ``op_valid_q[k]`` (k = 1 to 5) and ``product_valid_q``, ``m1_valid_q``
+and ``m2_valid_q`` mark the stages that hold one. A fused operation takes
+product 2 in cycle t+1, so ``product_valid_q``, ``m1_valid_q`` and
+``m2_valid_q`` are each asserted for two cycles in a row. The sequencer never
+issues in the cycle after a fused issue, so ``in_valid`` and the second
+product's cycle (``op_valid_q[1] & op_fused_q[1]``) are never asserted
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - gate
+     - registers
+     - enable (besides ``~rst_n``)
+   * - u_operand_gate
+     - a_re_q, a_im_q, a_ri_q, b_re_q, b_im_q, modifiers_q, shift_re_q,
+       shift_im_q, op_tag_q[1], op_fused_q[1], op_wrap_q[1],
+       op_c_negate_q[1], second_modifiers_q, second_shift_q,
+       product_second_q
+     - ``in_valid | (op_valid_q[1] & op_fused_q[1])``
+   * - u_product_gate
+     - rr_q, ii_q, ri_q, ir_q, m1_shift_re_q, m1_shift_im_q, m1_second_q,
+       op_tag_q[2], op_fused_q[2], op_wrap_q[2], op_c_negate_q[2]
+     - ``product_valid_q``
+   * - u_sum_gate
+     - sum_re_q, sum_im_q, m2_shift_re_q, m2_shift_im_q, m2_second_q,
+       op_tag_q[3], op_fused_q[3], op_wrap_q[3], op_c_negate_q[3]
+     - ``m1_valid_q``
+   * - u_addend_gate
+     - c_re_q, c_im_q
+     - ``op_valid_q[2]``
+   * - u_first_gate
+     - first_re_q, first_im_q, op_tag_q[4], op_fused_q[4],
+       op_wrap_q[4]
+     - ``m2_valid_q & ~m2_second_q``
+   * - u_result_gate
+     - re_q, im_q, op_tag_q[5]
+     - ``op_valid_q[4]``
+
+``m2_valid_q & ~m2_second_q`` is asserted in exactly the cycles where
+``op_valid_q[3]`` is, because a first product reaches stage M2 three cycles
+after its issue, so the fourth stage of the operation fields loads with the
+first product's sum.
+
+Each stage's enable is asserted at every edge where the stage before it holds
+an operation, so every value is in place in the cycle it is read. The extra
+edges (the second product's cycle at stage 1 and, for a fused operation, the
+cycle after at stages 2 and 3) load values that nothing reads, because the
+stage's valid bit is 0 in the cycle after them. Every reader of a stage is
+qualified by that stage's valid bit: ``take_second`` by ``op_valid_q[1]``,
+the M2 adders by the M2 gate, the addend negation by the first-product gate,
+the second product's rounding, ``op_fused_q[4]`` and ``op_wrap_q[4]`` by the
+result gate, ``ahead_tag`` by ``ahead_valid`` in the sequencer's hit
+registers, and ``out_tag`` by ``out_valid`` in the write select, the
+constant writes and the register file's word enables. ``second_modifiers_q``
+and ``second_shift_q`` are read only at the edge after a fused issue, where
+they still hold that operation's fields.
+
+The eight valid bits (``op_valid_q``, ``product_valid_q``, ``m1_valid_q``,
+``m2_valid_q``) stay on the free-running clock, because they have a
+synchronous reset and must clear in the cycle after their stage empties.
+
+Node generator
+--------------
+
+Lane U prepares a node in the cycle where ``u_prep`` is asserted, squares it
+in the next (``u1_valid_q``) and writes its queue entry in the one after
+(``u2_valid_q``). Lane X prepares a node when ``x_prep`` is asserted, forms
+the SUH and XS products in the cycles where it issues them, and writes its
+queue entry when the XS product leaves stage M1. ``u_prep`` and ``x_prep`` are
+formed from the lane's own registers and the registered ``sr_ready``, and
+``init_q`` marks the first cycle of a slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - gate
+     - registers
+     - enable (besides ``~rst_n``)
+   * - u_prepare_u_gate
+     - u_uf_q, u1_u_q, u1_uf_q, u1_s_q
+     - ``init_q | u_prep``
+   * - u_square_gate
+     - u2_sum_q, u2_carry_q, u2_uf_q, u2_s_q
+     - ``u1_valid_q``
+   * - u_prepare_x_gate
+     - x_uf_q, x_s_q, x_us_q
+     - ``init_q | x_prep``
+   * - u_product_gate
+     - m1_sum_q, m1_carry_q, m1_s_q, m1_xs_q
+     - ``x_issue_suh | x_issue_xs``
+   * - u_suh_gate
+     - suh_re_q
+     - ``m1_valid_q & ~m1_xs_q``
+
+``u_uf_q`` and ``x_uf_q`` take the first node at ``init_q`` and step by the
+grid at each preparation. ``init_q`` never meets ``u_prep`` or ``x_prep``,
+because the start word clears ``u_running_q`` and ``x_running_q`` in the cycle
+before. At an ``init_q`` edge the stage-1 registers of both lanes load the
+previous slice's last node, which nothing reads: ``u1_valid_q`` is 0 in the
+next cycle, and lane X reads ``x_us_q`` and ``x_s_q`` only while
+``x_held_q`` is set, which happens only at a preparation that reloads them.
+``m1_sum_q``, ``m1_carry_q``, ``m1_s_q`` and ``m1_xs_q`` are read only while
+``m1_valid_q`` is set, in the cycle after their issue. ``suh_re_q`` keeps a
+node's SUH from its product's cycle to the queue write of the same node's XS,
+which is the next lane X product, because XS issues only after SUH and the
+next SUH only after XS.
+
+The counters, pointers and flags of both lanes (``u_running_q``,
+``u_prepared_q``, ``u_outstanding_q``, ``x_running_q``, ``x_prepared_q``,
+``x_outstanding_q``, ``x_held_q``, ``x_suh_done_q``, the valid bits, the queue
+pointers and counts, ``u_any_q``, ``u_one_q``, ``xs_valid_q``, ``x_pop_q`` and
+``init_q``), about 45 bits, stay on the free-running clock. They are cleared
+by reset or the start word, follow the lanes every cycle, and are too few to
+fill a gate. The queue entries and the per-context constants keep their gates.
+
+Parameters
+----------
+
+The port registers ``word_q`` and ``data_q`` stay on the free-running clock.
+``bcast_valid`` is the only signal that announces a broadcast word, and a gate
+enabled by it would place a clock gate on an input port's path, with its
+clock pin well ahead of the mean arrival that the port budget counts from.
+The shadow words, the running slice, the strike words and the slice constants
+keep their gates. No register of the unit changes.
+
+Strike accumulators
+-------------------
+
+The accumulators keep one gate each, with the enable ``acc_valid`` and the
+strike's select, and the partial-sum port registers keep the send gate.
+``ready_q``, ``unloading_q`` and ``psum_valid`` have a synchronous reset and
+must follow every cycle. ``slice_strikes_q``, ``unload_last_q`` and
+``unload_strike_q`` (12 bits) are too few to fill a gate of their own, and
+their loads (start word, last rotation, send) match no existing enable, so
+they stay on the free-running clock.
+
+Context register file
+---------------------
+
+Each word keeps its own gate, enabled by the write port when it addresses the
+word. Because a word is written at most once a cycle, one gate a word costs
+one clock pin a word, far less than the 40 flip-flops it holds closed, and a
+coarser gate would clock every word of a context at each write.
+
+The write data reach each context's words through an AND with that context's
+write select (``write_enable`` and ``write_context``), so the data pins of the
+other contexts hold 0 and do not toggle with the result buses in the cycles
+where no word of theirs is written. A word loads only when its gate is open,
+which requires its context's select, so every write stores the same value as
+before. In reset every gate is open and every word loads 0. No word has a
+reset value, and the sequencer reads none before its first write in the
+slice.
+
+Sequencer
+---------
+
+Every register of the sequencer sits behind one of seventeen clock gates,
+and four operand registers of the tile sit behind one more. Each gate is a
+cfp_clock_gate with scan_en on its test enable. Its enable is high in every
+cycle in which a register behind it would load a value other than the one it
+holds, and in every cycle of reset. A register therefore holds the same value
+in every cycle as it would without the gate, so no reader sees stale data, and
+the issue order, the latencies and the slice time are unchanged. The two
+registers whose values change are noted below the table.
+
+The enables are built from the sequencer's own registers and from the
+readiness of each candidate (``ready``), never from the pick. The pick adds
+the age priority and the choice of a partner for the other unit after the
+readiness, so an enable that uses readiness alone arrives well before the
+register inputs that use the pick. A candidate that is ready but not picked
+opens its gate for one cycle to no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 8 34
+
+   * - gate
+     - registers
+     - bits
+     - enable (any of)
+   * - u_slice_gate
+     - older_q, active_q, next_node_q, initial_done_q, constant_now,
+       constant_ready_q
+     - 178
+     - reset; slice start; initial_done_q low; a context ready with FIN as
+       its next operation; a multiply-add or CORDIC result ahead with a
+       constant tag; constant_now not zero
+   * - gen_context[c].u_context_gate, one for each context c
+     - pending_q[c], pc_q[c]
+     - 16
+     - reset; slice start; context c ready; cma_context_hit_q[c];
+       cordic_context_hit_q[c]
+   * - u_cma_hit_gate
+     - cma_context_hit_q, cma_word_hit_q
+     - 24
+     - reset; cma_ahead_valid with a word tag; either register not zero
+   * - u_cordic_hit_gate
+     - cordic_context_hit_q, cordic_word_hit_q
+     - 24
+     - reset; cordic_ahead_valid with a word tag; either register not zero
+   * - u_issue_gate
+     - cordic_issue, cordic_op, cordic_context, cordic_tag, cma_issue,
+       cma_op, cma_context, cma_tag, lu_issue, d2s_issue, fin_issue,
+       read_0_context, read_0_word, read_1_context, read_1_word,
+       plus_1_address_q, plus_2_address_q, plus_2_late_address_q
+     - 115
+     - reset; slice start; any candidate ready; cordic_issue; cma_issue;
+       plus_1_valid_q; plus_2_late_valid_q; read_1 address of copy 0 not
+       zero; plus_2_late_address_q not zero
+   * - u_flight_gate
+     - entry_q, write_q, port_1_q, fused_q, plus_1_valid_q, plus_2_valid_q,
+       plus_2_late_valid_q, prologue_active_q, prologue_index_q,
+       cordic_strike
+     - 83
+     - reset; slice start; any candidate ready; cordic_issue; cma_issue;
+       any bit of entry_q, write_q or port_1_q; fused_q; any of the three
+       plus valid bits
+
+The bit counts are those that synthesis keeps. Bits 25 and 1 of entry_q and
+bits 49 and 4 to 1 of write_q are constant or unread and are removed.
+
+Why each enable covers every change:
+
+* The age order, the active set and the node count change only when a slice
+  starts, at the initial allocation, which needs initial_done_q low, and when
+  a context's FIN issues, which needs that context to be ready at FIN.
+  constant_now is cleared in the cycle after it is set, and constant_ready_q
+  changes only when constant_now is set or a slice starts.
+* A context's scoreboard and operation counter change only when the context
+  issues, which needs it to be ready, when a result for it is written, which
+  the hit registers flag a cycle ahead, and at a slice start.
+* The issue registers load zero when nothing is picked. A register that is
+  not zero was loaded with a pick in the cycle before, so cordic_issue or
+  cma_issue is set in the cycle in which it returns to zero. read_1 also
+  loads the later operand addresses of a multiply-add from plus_1_valid_q and
+  plus_2_late_valid_q, and plus_2_late_address_q follows plus_2_address_q a
+  cycle later, so those two registers open the gate while they are not zero.
+* The reservation shift registers move only while some bit is set, and a new
+  reservation needs a pick. prologue_index_q and prologue_active_q change
+  only at a slice start or a prologue or KLOG pick, and cordic_strike follows
+  prologue_index_q a cycle later, in which cordic_issue or cma_issue is set
+  (cma_issue also follows the slice start).
+
+cma_word_hit_q and cordic_word_hit_q now load the decoded word only for a
+valid result with a word tag, and zero otherwise, where they loaded the
+decoded tag in every cycle before. Both are read only through
+``clear``, ANDed with the context hit of the same cycle, and the context hit
+is zero whenever the word hit differs from its old value, so ``clear`` and
+the scoreboard are unchanged.
+
+Tile operand registers
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 8 34
+
+   * - gate
+     - registers
+     - bits
+     - enable (any of)
+   * - u_cma_operand_gate
+     - cma_op_1_q, cma_op_2_q, cma_context_1_q, cma_context_2_q
+     - 18
+     - reset; cma_issue; cma_op_1_q not 31; cma_op_2_q not 31
+
+cma_op_1_q loads 31 when the multiply-add does not issue, and no operation
+has the code 31, so the pipeline is empty exactly when both stages hold 31. A
+context register is not zero only in the two cycles after a multiply-add
+issue, in which cma_op_1_q or cma_op_2_q is not 31.
+
+Tile registers left ungated
+---------------------------
+
+The tile's reset stage reset_n_q sees every edge, because it carries the
+reset to every gate enable. tile_index_q follows an input port whose changes
+nothing inside the tile can predict. slice_start_q and kt_ready_q are one bit
+each, too few for a gate of their own, and their events differ from those of
+the operand gate.
 
 
 Accuracy
