@@ -35,6 +35,8 @@ $(TILE_BUILD)/outline.mk: export OUTLINE_FILE = $@
 $(TILE_BUILD)/outline.mk: export UTILIZATION = 0.57
 $(TILE_BUILD)/outline.mk: export ASPECT_RATIO = 1.5
 $(TILE_BUILD)/outline.mk: export CORE_MARGIN = 1.08
+# release 1.1's core, sized at 57% utilization and frozen so that the top's floorplan holds
+$(TILE_BUILD)/outline.mk: export FROZEN_CORE = 112.374 168.750
 $(TILE_BUILD)/outline.mk: $(TILE_BUILD)/synth.v flow/common/outline.tcl
 	$(call layout_script,flow/common/outline.tcl,$(TILE_BUILD)/outline.log)
 
