@@ -46,6 +46,9 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 SIM_THREADS ?= 4
 simulate_cells = $(call simulate,$(1),$(2),$(3)) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify
 
+# the same, with the value changes of every net written to a VCD file: $(call simulate_cells_vcd,file list,top,seed,VCD)
+simulate_cells_vcd = $(call simulate_cells,$(1),$(2),$(3)) -vcd $(4)
+
 # equivalence of a placed design with its RTL, in functional mode:
 # $(call equivalence,top,database,RTL files,clocks,synthesis stages,work folder)
 # Scan is held off and its outputs are taken off both sides. Only exit 0 of the checker passes.
