@@ -482,3 +482,73 @@ reset-assertion-top: export RESET_REPORT = $(TARGETS)/cfp_top_reset_assertion.rp
 reset-assertion-top:
 	mkdir -p $(TARGETS)
 	$(call layout_script,scripts/reset_assertion.tcl,$(TARGETS)/cfp_top_reset_assertion.log)
+
+# Power of the routed tile by unit and by class, at TT on the workload: the sign-off's power item gives each
+# instance's power, a gate-level run of the workload gives the clock edges and output changes of every
+# net, and a timing session splits each register's power into its clock pin and the rest.
+POWER = build/power/cfp_tile
+POWER_SIGNOFF = build/signoff/cfp_tile.power
+POWER_SIGNOFF_JOBS ?= 4
+POWER_SIGNOFF_INSTANCES ?= $(POWER_SIGNOFF)/power/instances.tsv
+POWER_SIGNOFF_REPORT ?= $(POWER_SIGNOFF)/report.json
+POWER_COUNTS ?= $(POWER)/counts.tsv
+POWER_OUT ?= $(POWER)
+POWER_TEST = +test=workload +period_ns=0.9375
+POWER_SCRIPT = scripts/power_breakdown.py
+
+.PHONY: power-breakdown-tile power-breakdown-tile-bad
+
+$(POWER_SIGNOFF)/power/instances.tsv: $(TILE_BUILD)/final.def
+	$(SIGNOFF) run signoff/cfp_tile.toml --only power -j $(POWER_SIGNOFF_JOBS) --out $(POWER_SIGNOFF)
+
+$(POWER)/files.f: $(TILE_FINAL).v $(POWER_SCRIPT) scripts/gate_netlist.py
+	$(PYTHON) $(POWER_SCRIPT) prepare --netlist $(TILE_FINAL).v --platform $(ASAP7_DIR) \
+	  --bench tb/cfp_tile_tb.sv --out $(POWER)
+
+# the bench prints BENCH PASS last, and a run without it gives no activity
+$(POWER)/workload.vcd: $(POWER)/files.f tb/cfp_tile_tb.sv
+	rm -f $@ $@.part
+	$(call simulate_cells_vcd,$(POWER)/files.f,cfp_tile_tb,$(SEED),$@.part) $(POWER_TEST) > $(POWER)/sim.log 2>&1 \
+	  || (tail -20 $(POWER)/sim.log; exit 1)
+	grep -q '^BENCH PASS' $(POWER)/sim.log || (tail -20 $(POWER)/sim.log; echo "power breakdown: the workload failed"; exit 1)
+	mv $@.part $@
+
+$(POWER)/counts.tsv: $(POWER)/workload.vcd
+	$(PYTHON) $(POWER_SCRIPT) count --vcd $< --out $@
+
+$(POWER)/registers.txt: $(TILE_FINAL).v $(POWER_SCRIPT)
+	$(PYTHON) $(POWER_SCRIPT) registers --netlist $< --platform $(ASAP7_DIR) --out $@
+
+$(POWER)/ports.sdc: constraints/cfp_tile.func.sdc
+	mkdir -p $(POWER)
+	grep -E '^set_(driving_cell|load|input_transition) ' $< > $@
+
+$(POWER)/clock_pins.tsv: export POWER_LIBS = $(call asap7_libs,TT)
+$(POWER)/clock_pins.tsv: export POWER_ODB = $(TILE_FINAL).odb
+$(POWER)/clock_pins.tsv: export POWER_SPEF = $(TILE_FINAL).spef
+$(POWER)/clock_pins.tsv: export POWER_PORTS = $(POWER)/ports.sdc
+$(POWER)/clock_pins.tsv: export POWER_COUNTS = $(POWER)/counts.tsv
+$(POWER)/clock_pins.tsv: export POWER_REGISTERS = $(POWER)/registers.txt
+$(POWER)/clock_pins.tsv: export POWER_INSTANCES = $(POWER)/instances.tsv
+$(POWER)/clock_pins.tsv: export POWER_CLOCK_PINS = $@
+$(POWER)/clock_pins.tsv: $(POWER)/counts.tsv $(POWER)/registers.txt $(POWER)/ports.sdc scripts/power_breakdown.tcl
+	$(call layout_script,scripts/power_breakdown.tcl,$(POWER)/session.log)
+
+power-breakdown-tile: $(POWER)/clock_pins.tsv $(POWER_SIGNOFF)/power/instances.tsv
+	$(PYTHON) $(POWER_SCRIPT) report --netlist $(TILE_FINAL).v --platform $(ASAP7_DIR) --synth $(TILE_BUILD)/synth.v \
+	  --counts $(POWER_COUNTS) --signoff-instances $(POWER_SIGNOFF_INSTANCES) --signoff-report $(POWER_SIGNOFF_REPORT) \
+	  --session $(POWER)/instances.tsv --clock-pins $(POWER)/clock_pins.tsv --out $(POWER_OUT)
+
+# Two bad inputs, which the breakdown must fail: the sign-off's power with the clock root buffer's doubled,
+# so that the table no longer adds up to power_mw, and the counts cut at half their length.
+power-breakdown-tile-bad: $(POWER)/clock_pins.tsv $(POWER_SIGNOFF)/power/instances.tsv
+	mkdir -p $(POWER)/bad
+	awk -F'\t' -v OFS='\t' '$$1 == "clkbuf_0_clk_core" { $$3 *= 2; $$6 = $$3 + $$4 + $$5 } { print }' \
+	  $(POWER_SIGNOFF_INSTANCES) > $(POWER)/bad/instances.tsv
+	! cmp -s $(POWER_SIGNOFF_INSTANCES) $(POWER)/bad/instances.tsv
+	head -n $$(( $$(wc -l < $(POWER)/counts.tsv) / 2 )) $(POWER)/counts.tsv > $(POWER)/bad/counts.tsv
+	if $(MAKE) --no-print-directory power-breakdown-tile POWER_SIGNOFF_INSTANCES=$(POWER)/bad/instances.tsv \
+	  POWER_OUT=$(POWER)/bad/doubled; then echo "power breakdown passed a doubled instance"; exit 1; fi
+	if $(MAKE) --no-print-directory power-breakdown-tile POWER_COUNTS=$(POWER)/bad/counts.tsv \
+	  POWER_OUT=$(POWER)/bad/cut; then echo "power breakdown passed cut counts"; exit 1; fi
+	@echo "power breakdown failed both bad inputs, as it must"
