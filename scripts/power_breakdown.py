@@ -440,11 +440,8 @@ def family(name):
     return re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_.*$", "", name))
 
 
-def list_table(title, header, rows, widths=None):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1"]
-    if widths:
-        lines.append(f"   :widths: {' '.join(str(width) for width in widths)}")
-    lines.append("")
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for index, cell in enumerate(row):
             lines.append(f"   {'*' if index == 0 else ' '} - {cell}")
@@ -537,9 +534,9 @@ def report(arguments):
     # clock gates
     gate_rows = defaultdict(list)
     behind = Counter(gate for gate in clocks.register_gate.values() if gate)
-    for gate, (above, below, outer) in clocks.gates.items():
+    for gate, (_, below, _) in clocks.gates.items():
         edges = count(below)[1] if below else 0
-        gate_rows[family(gate)].append((count(above)[1] and edges / count(above)[1], edges / cycles, behind[gate]))
+        gate_rows[family(gate)].append((edges / cycles, behind[gate]))
 
     # registers, their edges and their output changes
     unit_registers = defaultdict(lambda: Counter())
@@ -569,7 +566,6 @@ def report(arguments):
                 tally["ungated_clock_pin"] += clock_pins[name][1] * 1e3
                 tally["ungated_edges"] += edges
                 tally["ungated_same"] += max(edges - changes, 0)
-        register_families[family(name)]["unit"] = row
     if unknown:
         failures.append(f"{len(unknown)} registers have no counted output, such as {unknown[0]}")
     if impossible:
@@ -601,8 +597,8 @@ def report(arguments):
 
     rows = []
     for name, gates in sorted(gate_rows.items(), key=lambda item: (unit_of_name(item[0]) or TILE, item[0])):
-        duties = [duty for duty, _, _ in gates]
-        rows.append([f"``{name}``", str(len(gates)), str(sum(count for _, _, count in gates)),
+        duties = [duty for duty, _ in gates]
+        rows.append([f"``{name}``", str(len(gates)), str(sum(registers for _, registers in gates)),
                      f"{100 * min(duties):.1f}%", f"{100 * sum(duties) / len(duties):.1f}%", f"{100 * max(duties):.1f}%"])
     lines.append(list_table("Clock gates: share of cycles in which each passes the clock",
                             ["gate", "gates", "registers behind", "least", "mean", "most"], rows))
@@ -626,7 +622,7 @@ def report(arguments):
                      f"{percent(tally['same'], tally['edges']):.1f}%", f"{tally['clock_pin']:.3f}"])
     every = Counter()
     for tally in unit_registers.values():
-        every.update({key: value for key, value in tally.items() if key != "unit"})
+        every.update(tally)
     rows.append(["total", str(every["registers"]), f"{every['edges'] / cycles:.1f}",
                  f"{every['edges'] / cycles / max(every['registers'], 1):.3f}",
                  f"{percent(every['same'], every['edges']):.1f}%", f"{every['clock_pin']:.3f}"])
