@@ -144,18 +144,6 @@ OWN_LOGIC_MAX_MW = 10.7
 own-logic-power-top:
 	$(PYTHON) scripts/own_logic_power.py $(OWN_LOGIC_REPORT) --max-mw $(OWN_LOGIC_MAX_MW)
 
-# Power before routing: the sign-off's power item on the tile after the clock tree, whose signal nets have
-# no wires yet, so the figure compares layouts at this stage and is no estimate of the routed power.
-.PHONY: power-estimate-tile
-$(TILE_BUILD)/cts.def: export DEF_ODB = $(TILE_RESULTS)/4_cts.odb
-$(TILE_BUILD)/cts.def: export DEF_FILE = $(TILE_BUILD)/cts.def
-$(TILE_BUILD)/cts.def: $(TILE_BUILD)/cts.done
-	$(call layout_script,flow/common/write_def.tcl,$(TILE_BUILD)/cts_def.log)
-
-power-estimate-tile: $(TILE_BUILD)/cts.def
-	$(SIGNOFF) run signoff/cfp_tile.toml --only power -D layout_def=$(TILE_BUILD)/cts.def -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/cfp_tile.power_cts
-
 signoff-tile: final-tile
 	$(SIGNOFF) run signoff/cfp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
@@ -516,6 +504,7 @@ POWER_COUNTS ?= $(POWER)/counts.tsv
 POWER_OUT ?= $(POWER)
 POWER_TEST = +test=workload +period_ns=0.9375
 POWER_SCRIPT = scripts/power_breakdown.py
+POWER_PARASITICS ?= $(TILE_FINAL).spef
 
 .PHONY: power-breakdown-tile power-breakdown-tile-bad
 
@@ -546,7 +535,8 @@ $(POWER)/ports.sdc: constraints/cfp_tile.func.sdc
 
 $(POWER)/clock_pins.tsv: export POWER_LIBS = $(call asap7_libs,TT)
 $(POWER)/clock_pins.tsv: export POWER_ODB = $(TILE_FINAL).odb
-$(POWER)/clock_pins.tsv: export POWER_SPEF = $(TILE_FINAL).spef
+$(POWER)/clock_pins.tsv: export POWER_SPEF = $(POWER_PARASITICS)
+$(POWER)/clock_pins.tsv: export POWER_RC = $(ASAP7_DIR)/setRC.tcl
 $(POWER)/clock_pins.tsv: export POWER_PORTS = $(POWER)/ports.sdc
 $(POWER)/clock_pins.tsv: export POWER_COUNTS = $(POWER)/counts.tsv
 $(POWER)/clock_pins.tsv: export POWER_REGISTERS = $(POWER)/registers.txt
@@ -573,3 +563,21 @@ power-breakdown-tile-bad: $(POWER)/clock_pins.tsv $(POWER_SIGNOFF)/power/instanc
 	if $(MAKE) --no-print-directory power-breakdown-tile POWER_COUNTS=$(POWER)/bad/counts.tsv \
 	  POWER_OUT=$(POWER)/bad/cut; then echo "power breakdown passed cut counts"; exit 1; fi
 	@echo "power breakdown failed both bad inputs, as it must"
+
+# Power before routing, to judge a change: the same session on the tile after its clock tree, with wires
+# estimated from the placement. It compares layouts at that stage and does not predict the sign-off's figure.
+POWER_CTS = build/power/cfp_tile_cts
+
+.PHONY: power-estimate-tile
+$(POWER_CTS)/cts.v: export NETLIST_ODB = $(TILE_RESULTS)/4_cts.odb
+$(POWER_CTS)/cts.v: export NETLIST_FILE = $(POWER_CTS)/cts.v
+$(POWER_CTS)/cts.v: $(TILE_BUILD)/cts.done
+	mkdir -p $(POWER_CTS)
+	cp $(TILE_RESULTS)/4_cts.odb $(POWER_CTS)/cts.odb
+	$(call layout_script,scripts/write_netlist.tcl,$(POWER_CTS)/netlist.log)
+
+power-estimate-tile: $(POWER_CTS)/cts.v
+	$(MAKE) --no-print-directory $(POWER_CTS)/clock_pins.tsv POWER=$(POWER_CTS) TILE_FINAL=$(POWER_CTS)/cts \
+	  POWER_PARASITICS=placement
+	$(PYTHON) $(POWER_SCRIPT) estimate --netlist $(POWER_CTS)/cts.v --platform $(ASAP7_DIR) --synth $(TILE_BUILD)/synth.v \
+	  --counts $(POWER_CTS)/counts.tsv --session $(POWER_CTS)/instances.tsv --out $(POWER_CTS)/estimate.rst

@@ -672,6 +672,40 @@ def report(arguments):
     print(f"power breakdown: PASS, table in {out / 'breakdown.rst'}")
 
 
+def estimate(arguments):
+    """Power of a layout before routing, from the session alone: by unit and by group."""
+    netlist = Netlist(arguments.netlist, arguments.platform)
+    synthesized = {name for module in gate_netlist.parse_netlist(need(arguments.synth, "synthesized netlist")).values()
+                   for _, name, _ in module.instances}
+    session = read_instances(arguments.session)
+    (start, end), counts = read_counts(arguments.counts)
+    clocks = Clocks(netlist, arguments.clock)
+    shares, _ = assign_units(netlist, clocks, synthesized)
+    missing = [name for name in netlist.cells if name not in session]
+    if missing:
+        raise Failure(f"{len(missing)} instances of the netlist have no power in the session, such as {missing[0]}")
+
+    groups = ("clock_tree", "registers", "combinational")
+    table = {row: dict.fromkeys(groups, 0.0) for row in ROWS}
+    for name, cell in netlist.cells.items():
+        total = session[name][4]
+        group = "clock_tree" if name in clocks.cells else "registers" if REGISTER.match(cell) else "combinational"
+        for row, share in shares.get(name, {TILE: 1.0}).items():
+            table[row][group] += total * share * 1e3
+    total_mw = sum(sum(row.values()) for row in table.values())
+    window = end - start
+
+    rows = [[UNIT_TITLES[row]] + [f"{table[row][group]:.3f}" for group in groups]
+            + [f"{sum(table[row].values()):.3f}"] for row in ROWS]
+    rows.append(["total"] + [f"{sum(table[row][group] for row in ROWS):.3f}" for group in groups] + [f"{total_mw:.3f}"])
+    text = [f"Estimate of {arguments.netlist} over {window:g} ns: {total_mw:.3f} mW, {total_mw * window * 1e-3:.2f} nJ", "",
+            list_table("Power by unit (mW)", ["unit", "clock tree", "registers", "combinational", "total"], rows)]
+    out = Path(arguments.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(text))
+    print(f"power estimate: {total_mw:.3f} mW, {total_mw * window * 1e-3:.2f} nJ over {window:g} ns; table in {out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -704,8 +738,17 @@ def main():
     command.add_argument("--session-tolerance-pct", type=float, default=2.0)
     command.add_argument("--groups", type=int, default=15)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("estimate", help="a layout's power before routing, from the session alone")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--platform", required=True)
+    command.add_argument("--synth", required=True)
+    command.add_argument("--counts", required=True)
+    command.add_argument("--session", required=True)
+    command.add_argument("--clock", default="clk_core")
+    command.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    commands_run = {"prepare": write_files, "count": write_counts, "registers": write_registers, "report": report}
+    commands_run = {"prepare": write_files, "count": write_counts, "registers": write_registers, "report": report,
+                    "estimate": estimate}
     try:
         commands_run[arguments.command](arguments)
     except Failure as failure:

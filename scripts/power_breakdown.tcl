@@ -4,7 +4,10 @@ foreach name {POWER_LIBS POWER_ODB POWER_SPEF POWER_PORTS POWER_COUNTS POWER_REG
     exit 1
   }
 }
-foreach file [list {*}$::env(POWER_LIBS) $::env(POWER_ODB) $::env(POWER_SPEF) $::env(POWER_PORTS) \
+# POWER_SPEF of "placement" estimates the wires from the placement, with the layer settings of POWER_RC
+set placement [expr {$::env(POWER_SPEF) eq "placement"}]
+set parasitics [expr {$placement ? $::env(POWER_RC) : $::env(POWER_SPEF)}]
+foreach file [list {*}$::env(POWER_LIBS) $::env(POWER_ODB) $parasitics $::env(POWER_PORTS) \
   $::env(POWER_COUNTS) $::env(POWER_REGISTERS)] {
   if {![file readable $file]} {
     puts "power breakdown: FAIL (cannot read $file)"
@@ -16,7 +19,12 @@ foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
 read_db $::env(POWER_ODB)
-read_spef $::env(POWER_SPEF)
+if {$placement} {
+  source $::env(POWER_RC)
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(POWER_SPEF)
+}
 
 # The ports' drivers and loads alone: with a clock defined, the timer would run every clock net at the
 # clock's rate, gated or not.
