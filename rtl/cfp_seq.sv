@@ -4,6 +4,7 @@ module cfp_seq #(
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        slice_start,
   input  logic [4:0]  strike_count,
@@ -171,6 +172,14 @@ module cfp_seq #(
   logic                plus_2_late_valid_q;
   logic [7:0]          plus_2_late_address_q;
 
+  // gated clocks
+  logic                slice_clk;
+  logic [C-1:0]        context_clk;
+  logic                cma_hit_clk;
+  logic                cordic_hit_clk;
+  logic                issue_clk;
+  logic                flight_clk;
+
   assign start_now = slice_start;
   assign sr_ready  = constant_ready_q[K_SR];
 
@@ -183,27 +192,50 @@ module cfp_seq #(
   logic [11:0]  clear [C];
   logic [11:0]  pending_now [C];
   logic [13:0]  constant_ok;
+  logic         cma_constant_ahead;
+  logic         cordic_constant_ahead;
+  logic         cma_word_ahead;
+  logic         cordic_word_ahead;
 
-  always_ff @(posedge clk_core) begin
-    constant_now         <= '0;
-    cma_context_hit_q    <= '0;
-    cma_word_hit_q       <= '0;
-    cordic_context_hit_q <= '0;
-    cordic_word_hit_q    <= '0;
+  assign cma_constant_ahead    = cma_ahead_valid & (cma_ahead_tag[9:8] == TAG_CONSTANT);
+  assign cordic_constant_ahead = cordic_ahead_valid & (cordic_ahead_tag[9:8] == TAG_CONSTANT);
+  assign cma_word_ahead        = cma_ahead_valid & (cma_ahead_tag[9:8] == TAG_WORD);
+  assign cordic_word_ahead     = cordic_ahead_valid & (cordic_ahead_tag[9:8] == TAG_WORD);
+
+  always_ff @(posedge slice_clk) begin
+    constant_now <= '0;
     if (rst_n) begin
-      if (cma_ahead_valid && cma_ahead_tag[9:8] == TAG_CONSTANT) begin
+      if (cma_constant_ahead) begin
         constant_now[cma_ahead_tag[3:0]] <= 1'b1;
       end
-      if (cordic_ahead_valid && cordic_ahead_tag[9:8] == TAG_CONSTANT) begin
+      if (cordic_constant_ahead) begin
         constant_now[cordic_ahead_tag[3:0]] <= 1'b1;
       end
+    end
+  end
+
+  // the word hits are decoded only for a word result, so that their gates stay shut between results
+  always_ff @(posedge cma_hit_clk) begin
+    cma_context_hit_q <= '0;
+    cma_word_hit_q    <= '0;
+    if (rst_n && cma_word_ahead) begin
       for (int c = 0; c < C; c++) begin
-        cma_context_hit_q[c]    <= cma_ahead_valid && cma_ahead_tag[9:8] == TAG_WORD && cma_ahead_tag[7:4] == 4'(c);
-        cordic_context_hit_q[c] <= cordic_ahead_valid && cordic_ahead_tag[9:8] == TAG_WORD
-                                   && cordic_ahead_tag[7:4] == 4'(c);
+        cma_context_hit_q[c] <= cma_ahead_tag[7:4] == 4'(c);
       end
       for (int word = 0; word < 12; word++) begin
-        cma_word_hit_q[word]    <= cma_ahead_tag[3:0] == 4'(word);
+        cma_word_hit_q[word] <= cma_ahead_tag[3:0] == 4'(word);
+      end
+    end
+  end
+
+  always_ff @(posedge cordic_hit_clk) begin
+    cordic_context_hit_q <= '0;
+    cordic_word_hit_q    <= '0;
+    if (rst_n && cordic_word_ahead) begin
+      for (int c = 0; c < C; c++) begin
+        cordic_context_hit_q[c] <= cordic_ahead_tag[7:4] == 4'(c);
+      end
+      for (int word = 0; word < 12; word++) begin
         cordic_word_hit_q[word] <= cordic_ahead_tag[3:0] == 4'(word);
       end
     end
@@ -462,7 +494,7 @@ module cfp_seq #(
   end
 
   // issue registers
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
       cordic_issue <= 1'b0;
       cma_issue    <= 1'b0;
@@ -472,14 +504,17 @@ module cfp_seq #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge issue_clk) begin
     cordic_op      <= cordic_op_next;
     cordic_context <= cordic_context_next;
-    cordic_strike  <= klog_index[3:0];
     cordic_tag     <= cordic_tag_next;
     cma_op         <= cma_op_next;
     cma_context    <= cma_context_next;
     cma_tag        <= cma_tag_next;
+  end
+
+  always_ff @(posedge flight_clk) begin
+    cordic_strike <= klog_index[3:0];
   end
 
   // the issue strobes of LU, D2S and FIN are registered from the picks, not decoded from the op
@@ -499,7 +534,7 @@ module cfp_seq #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
       lu_issue  <= 1'b0;
       d2s_issue <= 1'b0;
@@ -539,7 +574,7 @@ module cfp_seq #(
   end
 
   // the read addresses are registered once for each group of contexts, to keep their fanout low
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge issue_clk) begin
     for (int copy = 0; copy < READ_COPIES; copy++) begin
       {read_0_context[copy], read_0_word[copy]} <= read_0_next;
       {read_1_context[copy], read_1_word[copy]} <= read_1_next;
@@ -550,7 +585,7 @@ module cfp_seq #(
   end
 
   // reservations
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge flight_clk) begin
     if (!rst_n) begin
       entry_q             <= '0;
       write_q             <= '0;
@@ -580,17 +615,14 @@ module cfp_seq #(
   end
 
   // prologue and slice constants
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge flight_clk) begin
     if (!rst_n) begin
       prologue_active_q <= 1'b0;
       prologue_index_q  <= '0;
-      constant_ready_q  <= '0;
     end else if (start_now) begin
       prologue_active_q <= 1'b1;
       prologue_index_q  <= 5'd1;
-      constant_ready_q  <= '0;
     end else begin
-      constant_ready_q <= constant_ok;
       if (cordic_pick[PROLOGUE] || cma_pick[PROLOGUE] || cordic_pick[KLOG]) begin
         prologue_index_q <= prologue_index_q + 5'd1;
       end
@@ -599,6 +631,92 @@ module cfp_seq #(
       end
     end
   end
+
+  always_ff @(posedge slice_clk) begin
+    if (!rst_n || start_now) begin
+      constant_ready_q <= '0;
+    end else begin
+      constant_ready_q <= constant_ok;
+    end
+  end
+
+  // clock gates
+  // Each enable is high in every cycle in which a register behind its gate would load a new value, so the
+  // gates change no register's contents. Readiness stands in for the pick, which comes too late for a gate.
+  logic         any_ready;
+  logic         fin_ready;
+  logic         slice_enable;
+  logic [C-1:0] context_enable;
+  logic         cma_hit_enable;
+  logic         cordic_hit_enable;
+  logic         issue_enable;
+  logic         flight_enable;
+
+  assign any_ready = |ready;
+
+  always_comb begin
+    fin_ready = 1'b0;
+    for (int c = 0; c < C; c++) begin
+      fin_ready |= ready[1+c] & (pc_q[c] == OP_FIN[3:0]);
+    end
+  end
+
+  assign slice_enable = ~rst_n | start_now | ~initial_done_q | fin_ready
+                      | cma_constant_ahead | cordic_constant_ahead | (|constant_now);
+
+  always_comb begin
+    for (int c = 0; c < C; c++) begin
+      context_enable[c] = ~rst_n | start_now | ready[1+c] | cma_context_hit_q[c] | cordic_context_hit_q[c];
+    end
+  end
+
+  assign cma_hit_enable    = ~rst_n | cma_word_ahead | (|cma_context_hit_q) | (|cma_word_hit_q);
+  assign cordic_hit_enable = ~rst_n | cordic_word_ahead | (|cordic_context_hit_q) | (|cordic_word_hit_q);
+
+  // a read address or late operand address that is not zero is cleared in the next cycle
+  assign issue_enable = ~rst_n | start_now | any_ready | cordic_issue | cma_issue
+                      | plus_1_valid_q | plus_2_late_valid_q
+                      | (|{read_1_context[0], read_1_word[0]}) | (|plus_2_late_address_q);
+
+  // the bits below entry_q[3] and write_q[6] are never read, and synthesis removes them
+  assign flight_enable = ~rst_n | start_now | any_ready | cordic_issue | cma_issue
+                       | (|entry_q[25:3]) | (|write_q[49:6]) | (|port_1_q) | fused_q
+                       | plus_1_valid_q | plus_2_valid_q | plus_2_late_valid_q;
+
+  cfp_clock_gate u_slice_gate (
+    .clk         (clk_core),
+    .enable      (slice_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clk)
+  );
+
+  cfp_clock_gate u_cma_hit_gate (
+    .clk         (clk_core),
+    .enable      (cma_hit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cma_hit_clk)
+  );
+
+  cfp_clock_gate u_cordic_hit_gate (
+    .clk         (clk_core),
+    .enable      (cordic_hit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cordic_hit_clk)
+  );
+
+  cfp_clock_gate u_issue_gate (
+    .clk         (clk_core),
+    .enable      (issue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  cfp_clock_gate u_flight_gate (
+    .clk         (clk_core),
+    .enable      (flight_enable),
+    .test_enable (scan_en),
+    .gated_clk   (flight_clk)
+  );
 
   // node contexts
   logic [C-1:0] issued;
@@ -616,23 +734,11 @@ module cfp_seq #(
   assign reload         = |finished & (next_node_q != node_count);
   assign reload_context = finished & {C{reload}};
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+  always_ff @(posedge slice_clk) begin
+    if (!rst_n || start_now) begin
       initial_done_q <= 1'b0;
       next_node_q    <= '0;
       active_q       <= '0;
-      for (int c = 0; c < C; c++) begin
-        pc_q[c]      <= '0;
-        pending_q[c] <= '0;
-      end
-    end else if (start_now) begin
-      initial_done_q <= 1'b0;
-      next_node_q    <= '0;
-      active_q       <= '0;
-      for (int c = 0; c < C; c++) begin
-        pc_q[c]      <= '0;
-        pending_q[c] <= '0;
-      end
     end else begin
       if (allocate_now) begin
         initial_done_q <= 1'b1;
@@ -642,13 +748,34 @@ module cfp_seq #(
         next_node_q <= next_node_q + 5'd1;
       end
       for (int c = 0; c < C; c++) begin
-        logic [11:0] set;
-        set = '0;
-        if (issued[c] && node_op[c].dest_word) begin
-          set[node_op[c].dest] = 1'b1;
-        end
+        active_q[c] <= finished[c] ? reload : active_now[c];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < C; c++) begin : gen_context
+    logic [11:0] set;
+
+    cfp_clock_gate u_context_gate (
+      .clk         (clk_core),
+      .enable      (context_enable[c]),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk[c])
+    );
+
+    always_comb begin
+      set = '0;
+      if (issued[c] && node_op[c].dest_word) begin
+        set[node_op[c].dest] = 1'b1;
+      end
+    end
+
+    always_ff @(posedge context_clk[c]) begin
+      if (!rst_n || start_now) begin
+        pc_q[c]      <= '0;
+        pending_q[c] <= '0;
+      end else begin
         pending_q[c] <= pending_now[c] | set;
-        active_q[c]  <= finished[c] ? reload : active_now[c];
         if (issued[c]) begin
           pc_q[c] <= finished[c] ? 4'd0 : pc_q[c] + 4'd1;
         end
@@ -657,7 +784,7 @@ module cfp_seq #(
   end
 
   // age order: the initial contexts by index, a reloaded context becomes the youngest
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge slice_clk) begin
     if (!rst_n || start_now) begin
       for (int o = 0; o < C; o++) begin
         for (int c = 0; c < C; c++) begin

@@ -240,6 +240,7 @@ module cfp_tile #(
   ) u_seq (
     .clk_core            (clk_core),
     .rst_n               (reset_n_q),
+    .scan_en             (scan_en),
     .slice_start         (slice_start),
     .strike_count        (strike_count),
     .node_count          (node_count),
