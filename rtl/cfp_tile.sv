@@ -435,8 +435,17 @@ module cfp_tile #(
   logic [4:0]  cma_op_2_q;
   logic [3:0]  cma_context_2_q;
   logic [3:0]  cma_context_1_q;
+  logic        cma_operand_clk;
 
-  always_ff @(posedge clk_core) begin
+  // no operation has the code 31, so the pipeline is idle while both stages hold it
+  cfp_clock_gate u_cma_operand_gate (
+    .clk         (clk_core),
+    .enable      (~reset_n_q | cma_issue | (cma_op_1_q != 5'd31) | (cma_op_2_q != 5'd31)),
+    .test_enable (scan_en),
+    .gated_clk   (cma_operand_clk)
+  );
+
+  always_ff @(posedge cma_operand_clk) begin
     cma_op_1_q      <= cma_issue ? cma_op : 5'd31;
     cma_op_2_q      <= cma_op_1_q;
     cma_context_1_q <= cma_context;
