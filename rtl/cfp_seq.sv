@@ -633,7 +633,9 @@ module cfp_seq #(
   end
 
   always_ff @(posedge slice_clk) begin
-    if (!rst_n || start_now) begin
+    if (!rst_n) begin
+      constant_ready_q <= '0;
+    end else if (start_now) begin
       constant_ready_q <= '0;
     end else begin
       constant_ready_q <= constant_ok;
@@ -735,7 +737,11 @@ module cfp_seq #(
   assign reload_context = finished & {C{reload}};
 
   always_ff @(posedge slice_clk) begin
-    if (!rst_n || start_now) begin
+    if (!rst_n) begin
+      initial_done_q <= 1'b0;
+      next_node_q    <= '0;
+      active_q       <= '0;
+    end else if (start_now) begin
       initial_done_q <= 1'b0;
       next_node_q    <= '0;
       active_q       <= '0;
@@ -771,7 +777,10 @@ module cfp_seq #(
     end
 
     always_ff @(posedge context_clk[c]) begin
-      if (!rst_n || start_now) begin
+      if (!rst_n) begin
+        pc_q[c]      <= '0;
+        pending_q[c] <= '0;
+      end else if (start_now) begin
         pc_q[c]      <= '0;
         pending_q[c] <= '0;
       end else begin
