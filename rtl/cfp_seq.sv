@@ -158,8 +158,8 @@ module cfp_seq #(
   logic                initial_done_q;
   logic [4:0]          next_node_q;
   logic [C-1:0]        active_q;
-  logic [3:0]          pc_q [C];
-  logic [11:0]         pending_q [C];
+  logic [C-1:0][3:0]   pc_q;
+  logic [C-1:0][11:0]  pending_q;
   logic [C-1:0][C-1:0] older_q;
   logic [25:1]         entry_q;
   logic [49:1]         write_q;
@@ -675,8 +675,9 @@ module cfp_seq #(
   assign cma_hit_enable    = ~rst_n | cma_word_ahead | (|cma_context_hit_q) | (|cma_word_hit_q);
   assign cordic_hit_enable = ~rst_n | cordic_word_ahead | (|cordic_context_hit_q) | (|cordic_word_hit_q);
 
-  // a read address or late operand address that is not zero is cleared in the next cycle
-  assign issue_enable = ~rst_n | start_now | any_ready | cordic_issue | cma_issue
+  // A read address or late operand address that is not zero is cleared in the next cycle. cma_tag[8] covers
+  // a start word in the last reset cycle, which loads OP_A while cma_issue is held low.
+  assign issue_enable = ~rst_n | start_now | any_ready | cordic_issue | cma_issue | cma_tag[8]
                       | plus_1_valid_q | plus_2_late_valid_q
                       | (|{read_1_context[0], read_1_word[0]}) | (|plus_2_late_address_q);
 

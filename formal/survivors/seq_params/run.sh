@@ -19,7 +19,7 @@ case $context in
                 expose="constant_now cma_context_hit_q cma_word_hit_q cordic_context_hit_q cordic_word_hit_q
                         plus_1_address_q plus_2_address_q plus_2_late_address_q entry_q write_q port_1_q fused_q
                         plus_1_valid_q plus_2_valid_q plus_2_late_valid_q prologue_active_q prologue_index_q
-                        constant_ready_q initial_done_q next_node_q active_q pc_q[0] pending_q[0] older_q" ;;
+                        constant_ready_q initial_done_q next_node_q active_q pc_q pending_q older_q" ;;
   params-bare)  top=cfp_tile_params  unit=         module=                cut=""                                          reset=24 compare=24 ;;
   params-tile)  top=cfp_tile         unit=u_params module=cfp_tile_params cut="constant_data_0 constant_data_1 phase_data" reset=24 compare=25 ;;
   seq-lemma)    top=cfp_tile         unit=u_seq    module=cfp_seq         cut=""                                          reset=24 compare=25

@@ -28,7 +28,7 @@
                                    && gold_internal_cordic_context_hit_q == '0
                                    && gate_internal_cordic_context_hit_q == '0);
       end else begin
-        same_pending: assert (gold_internal_pending_q_0_ == gate_internal_pending_q_0_);
+        same_pending: assert (gold_internal_pending_q[11:0] == gate_internal_pending_q[11:0]);
       end
       same_state: assert (gold_internal_cma_word_hit_q == gate_internal_cma_word_hit_q
                           && gold_internal_cordic_word_hit_q == gate_internal_cordic_word_hit_q
@@ -51,7 +51,7 @@
                           && gold_internal_initial_done_q == gate_internal_initial_done_q
                           && gold_internal_next_node_q == gate_internal_next_node_q
                           && gold_internal_active_q == gate_internal_active_q
-                          && gold_internal_pc_q_0_ == gate_internal_pc_q_0_
+                          && gold_internal_pc_q[3:0] == gate_internal_pc_q[3:0]
                           && gold_internal_older_q == gate_internal_older_q);
     end
   end
