@@ -913,6 +913,101 @@ the operation will use, so no conflict can arise after issue. Results written
 to slice constants, strike phases (KT) or the strike queue do not use the
 write port.
 
+Clock gating
+------------
+
+The sequencer's registers sit behind seventeen clock gates, and the tile's
+multiply-add operand registers behind one more. A gate's enable is high in
+every cycle in which a register behind it would load a value other than the
+one it holds, and in every cycle of reset. The gates therefore change neither
+the registers' contents nor the issue order, and no latency or cycle count
+depends on them. The enables are taken from registered state and from the
+readiness of each candidate, not from the pick, because the pick's age priority
+and partner choice would leave too little of the cycle for a gate's enable. A
+candidate that is ready but not picked opens its gate for one cycle to no
+effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 8 32
+
+   * - gate
+     - registers
+     - bits
+     - enable (any of)
+   * - u_slice_gate
+     - older_q, active_q, next_node_q, initial_done_q, constant_now,
+       constant_ready_q
+     - 178
+     - reset, slice start, initial_done_q low, a context ready with FIN next,
+       a constant result ahead from either unit, constant_now not zero
+   * - gen_context[c].u_context_gate, one for each context
+     - pending_q[c], pc_q[c]
+     - 16
+     - reset, slice start, context c ready, cma_context_hit_q[c],
+       cordic_context_hit_q[c]
+   * - u_cma_hit_gate
+     - cma_context_hit_q, cma_word_hit_q
+     - 24
+     - reset, a multiply-add word result ahead, either register not zero
+   * - u_cordic_hit_gate
+     - cordic_context_hit_q, cordic_word_hit_q
+     - 24
+     - reset, a CORDIC word result ahead, either register not zero
+   * - u_issue_gate
+     - cordic_issue, cordic_op, cordic_context, cordic_tag, cma_issue, cma_op,
+       cma_context, cma_tag, lu_issue, d2s_issue, fin_issue, the read
+       addresses, plus_1_address_q, plus_2_address_q, plus_2_late_address_q
+     - 115
+     - reset, slice start, any candidate ready, cordic_issue, cma_issue,
+       cma_tag[8], plus_1_valid_q, plus_2_late_valid_q, read_1 address not
+       zero, plus_2_late_address_q not zero
+   * - u_flight_gate
+     - entry_q, write_q, port_1_q, fused_q, the three plus valid bits,
+       prologue_active_q, prologue_index_q, cordic_strike
+     - 83
+     - reset, slice start, any candidate ready, cordic_issue, cma_issue, any
+       read bit of entry_q, write_q or port_1_q set, fused_q, any plus valid
+       bit
+   * - u_cma_operand_gate (cfp_tile)
+     - cma_op_1_q, cma_op_2_q, cma_context_1_q, cma_context_2_q
+     - 18
+     - reset, cma_issue, cma_op_1_q or cma_op_2_q not 31
+
+Each enable covers its registers' changes for these reasons:
+
+* The age order and the active set change only at a slice start, at the
+  initial allocation, which needs initial_done_q low, and when a context's FIN
+  issues. constant_ready_q changes only when constant_now is set.
+* A context's scoreboard and operation counter change only when it issues,
+  which needs it to be ready, and when a result for it is written, which the
+  hit registers flag a cycle ahead.
+* The issue registers and read addresses load zero when nothing issues. A
+  register that is not zero was loaded with a pick, so cordic_issue or
+  cma_issue is set in the cycle in which it returns to zero. The one
+  exception is a start word in the last cycle of reset, which loads OP_A and
+  its constant tag while cma_issue is held low, and cma_tag[8] opens the gate
+  in the cycle after. The read_1 address and plus_2_late_address_q also follow
+  the plus valid bits and plus_2_address_q, so they keep their gate open while
+  they are not zero.
+* The reservation registers move only while a bit is set, and a new
+  reservation needs a pick. cordic_strike follows prologue_index_q a cycle
+  later, and prologue_index_q changes only at a slice start or a prologue or
+  KLOG pick, each of which sets cma_issue or cordic_issue.
+* No operation has the code 31, so the multiply-add operand pipeline is
+  empty while both of its stages hold 31, and its context registers are zero
+  then.
+
+The word hits are decoded only for a result with a word tag and are zero
+otherwise. They are read only through the context hit of the same cycle, so
+the scoreboard sees the same clears as with a decode in every cycle. Bits 2
+and 1 of entry_q and bits 5 to 1 of write_q are never read, are left out of
+the flight enable and are removed by synthesis.
+
+The registers of the tile that stay on the ungated clock are reset_n_q, which
+carries the reset to every enable, tile_index_q, which follows a port, and the
+single bits slice_start_q and kt_ready_q.
+
 
 Strike queue and rotator
 ========================
