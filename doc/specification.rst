@@ -913,102 +913,6 @@ the operation will use, so no conflict can arise after issue. Results written
 to slice constants, strike phases (KT) or the strike queue do not use the
 write port.
 
-Clock gating
-------------
-
-The sequencer's registers sit behind seventeen clock gates, and the tile's
-multiply-add operand registers behind one more. A gate's enable is high in
-every cycle in which a register behind it would load a value other than the
-one it holds, and in every cycle of reset. The gates therefore change neither
-the registers' contents nor the issue order, and no latency or cycle count
-depends on them. The enables are taken from registered state and from the
-readiness of each candidate, not from the pick, because the pick's age priority
-and partner choice would leave too little of the cycle for a gate's enable. A
-candidate that is ready but not picked opens its gate for one cycle to no
-effect.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 8 32
-
-   * - gate
-     - registers
-     - bits
-     - enable (any of)
-   * - u_slice_gate
-     - older_q, active_q, next_node_q, initial_done_q, constant_now,
-       constant_ready_q
-     - 178
-     - reset, slice start, initial_done_q low, a context ready with FIN next,
-       a constant result ahead from either unit, constant_now not zero
-   * - gen_context[c].u_context_gate, one for each context
-     - pending_q[c], pc_q[c]
-     - 16
-     - reset, slice start, context c ready, cma_context_hit_q[c],
-       cordic_context_hit_q[c]
-   * - u_cma_hit_gate
-     - cma_context_hit_q, cma_word_hit_q
-     - 24
-     - reset, a multiply-add word result ahead, either register not zero
-   * - u_cordic_hit_gate
-     - cordic_context_hit_q, cordic_word_hit_q
-     - 24
-     - reset, a CORDIC word result ahead, either register not zero
-   * - u_issue_gate
-     - cordic_issue, cordic_op, cordic_context, cordic_tag, cma_issue, cma_op,
-       cma_context, cma_tag, lu_issue, d2s_issue, fin_issue, the read
-       addresses, plus_1_address_q, plus_2_address_q, plus_2_late_address_q
-     - 115
-     - reset, slice start, any candidate ready, cordic_issue, cma_issue,
-       cma_tag[8], plus_1_valid_q, plus_2_late_valid_q, read_1 address not
-       zero, plus_2_late_address_q not zero
-   * - u_flight_gate
-     - entry_q, write_q, port_1_q, fused_q, the three plus valid bits,
-       prologue_active_q, prologue_index_q, cordic_strike
-     - 83
-     - reset, slice start, any candidate ready, cordic_issue, cma_issue, any
-       read bit of entry_q, write_q or port_1_q set, fused_q, any plus valid
-       bit
-   * - u_cma_operand_gate (cfp_tile)
-     - cma_op_1_q, cma_op_2_q, cma_context_1_q, cma_context_2_q
-     - 18
-     - reset, cma_issue, cma_op_1_q or cma_op_2_q not 31
-
-Each enable covers its registers' changes for these reasons:
-
-* The age order and the active set change only at a slice start, at the
-  initial allocation, which needs initial_done_q low, and when a context's FIN
-  issues. constant_ready_q changes only when constant_now is set.
-* A context's scoreboard and operation counter change only when it issues,
-  which needs it to be ready, and when a result for it is written, which the
-  hit registers flag a cycle ahead.
-* The issue registers and read addresses load zero when nothing issues. A
-  register that is not zero was loaded with a pick, so cordic_issue or
-  cma_issue is set in the cycle in which it returns to zero. The one
-  exception is a start word in the last cycle of reset, which loads OP_A and
-  its constant tag while cma_issue is held low, and cma_tag[8] opens the gate
-  in the cycle after. The read_1 address and plus_2_late_address_q also follow
-  the plus valid bits and plus_2_address_q, so they keep their gate open while
-  they are not zero.
-* The reservation registers move only while a bit is set, and a new
-  reservation needs a pick. cordic_strike follows prologue_index_q a cycle
-  later, and prologue_index_q changes only at a slice start or a prologue or
-  KLOG pick, each of which sets cma_issue or cordic_issue.
-* No operation has the code 31, so the multiply-add operand pipeline is
-  empty while both of its stages hold 31, and its context registers are zero
-  then.
-
-The word hits are decoded only for a result with a word tag and are zero
-otherwise. They are read only through the context hit of the same cycle, so
-the scoreboard sees the same clears as with a decode in every cycle. Bits 2
-and 1 of entry_q and bits 5 to 1 of write_q are never read, are left out of
-the flight enable and are removed by synthesis.
-
-The registers of the tile that stay on the ungated clock are reset_n_q, which
-carries the reset to every enable, tile_index_q, which follows a port, and the
-single bits slice_start_q and kt_ready_q.
-
-
 Strike queue and rotator
 ========================
 
@@ -1790,25 +1694,21 @@ slice.
 Sequencer
 ---------
 
-Every register of the sequencer sits behind one of seventeen clock gates,
-and four operand registers of the tile sit behind one more. Each gate is a
-cfp_clock_gate with scan_en on its test enable. Its enable is high in every
-cycle in which a register behind it would load a value other than the one it
-holds, and in every cycle of reset. A register therefore holds the same value
-in every cycle as it would without the gate, so no reader sees stale data, and
-the issue order, the latencies and the slice time are unchanged. The two
-registers whose values change are noted below the table.
 
-The enables are built from the sequencer's own registers and from the
-readiness of each candidate (``ready``), never from the pick. The pick adds
-the age priority and the choice of a partner for the other unit after the
-readiness, so an enable that uses readiness alone arrives well before the
-register inputs that use the pick. A candidate that is ready but not picked
-opens its gate for one cycle to no effect.
+The sequencer's registers sit behind seventeen clock gates, and the tile's
+multiply-add operand registers behind one more. A gate's enable is high in
+every cycle in which a register behind it would load a value other than the
+one it holds, and in every cycle of reset. The gates therefore change neither
+the registers' contents nor the issue order, and no latency or cycle count
+depends on them. The enables are taken from registered state and from the
+readiness of each candidate, not from the pick, because the pick's age priority
+and partner choice would leave too little of the cycle for a gate's enable. A
+candidate that is ready but not picked opens its gate for one cycle to no
+effect.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 8 34
+   :widths: 20 40 8 32
 
    * - gate
      - registers
@@ -1818,101 +1718,75 @@ opens its gate for one cycle to no effect.
      - older_q, active_q, next_node_q, initial_done_q, constant_now,
        constant_ready_q
      - 178
-     - reset; slice start; initial_done_q low; a context ready with FIN as
-       its next operation; a multiply-add or CORDIC result ahead with a
-       constant tag; constant_now not zero
-   * - gen_context[c].u_context_gate, one for each context c
+     - reset, slice start, initial_done_q low, a context ready with FIN next,
+       a constant result ahead from either unit, constant_now not zero
+   * - gen_context[c].u_context_gate, one for each context
      - pending_q[c], pc_q[c]
      - 16
-     - reset; slice start; context c ready; cma_context_hit_q[c];
+     - reset, slice start, context c ready, cma_context_hit_q[c],
        cordic_context_hit_q[c]
    * - u_cma_hit_gate
      - cma_context_hit_q, cma_word_hit_q
      - 24
-     - reset; cma_ahead_valid with a word tag; either register not zero
+     - reset, a multiply-add word result ahead, either register not zero
    * - u_cordic_hit_gate
      - cordic_context_hit_q, cordic_word_hit_q
      - 24
-     - reset; cordic_ahead_valid with a word tag; either register not zero
+     - reset, a CORDIC word result ahead, either register not zero
    * - u_issue_gate
-     - cordic_issue, cordic_op, cordic_context, cordic_tag, cma_issue,
-       cma_op, cma_context, cma_tag, lu_issue, d2s_issue, fin_issue,
-       read_0_context, read_0_word, read_1_context, read_1_word,
-       plus_1_address_q, plus_2_address_q, plus_2_late_address_q
+     - cordic_issue, cordic_op, cordic_context, cordic_tag, cma_issue, cma_op,
+       cma_context, cma_tag, lu_issue, d2s_issue, fin_issue, the read
+       addresses, plus_1_address_q, plus_2_address_q, plus_2_late_address_q
      - 115
-     - reset; slice start; any candidate ready; cordic_issue; cma_issue;
-       plus_1_valid_q; plus_2_late_valid_q; read_1 address of copy 0 not
-       zero; plus_2_late_address_q not zero
+     - reset, slice start, any candidate ready, cordic_issue, cma_issue,
+       cma_tag[8], plus_1_valid_q, plus_2_late_valid_q, read_1 address not
+       zero, plus_2_late_address_q not zero
    * - u_flight_gate
-     - entry_q, write_q, port_1_q, fused_q, plus_1_valid_q, plus_2_valid_q,
-       plus_2_late_valid_q, prologue_active_q, prologue_index_q,
-       cordic_strike
+     - entry_q, write_q, port_1_q, fused_q, the three plus valid bits,
+       prologue_active_q, prologue_index_q, cordic_strike
      - 83
-     - reset; slice start; any candidate ready; cordic_issue; cma_issue;
-       any bit of entry_q, write_q or port_1_q; fused_q; any of the three
-       plus valid bits
-
-The bit counts are those that synthesis keeps. Bits 25 and 1 of entry_q and
-bits 49 and 4 to 1 of write_q are constant or unread and are removed.
-
-Why each enable covers every change:
-
-* The age order, the active set and the node count change only when a slice
-  starts, at the initial allocation, which needs initial_done_q low, and when
-  a context's FIN issues, which needs that context to be ready at FIN.
-  constant_now is cleared in the cycle after it is set, and constant_ready_q
-  changes only when constant_now is set or a slice starts.
-* A context's scoreboard and operation counter change only when the context
-  issues, which needs it to be ready, when a result for it is written, which
-  the hit registers flag a cycle ahead, and at a slice start.
-* The issue registers load zero when nothing is picked. A register that is
-  not zero was loaded with a pick in the cycle before, so cordic_issue or
-  cma_issue is set in the cycle in which it returns to zero. read_1 also
-  loads the later operand addresses of a multiply-add from plus_1_valid_q and
-  plus_2_late_valid_q, and plus_2_late_address_q follows plus_2_address_q a
-  cycle later, so those two registers open the gate while they are not zero.
-* The reservation shift registers move only while some bit is set, and a new
-  reservation needs a pick. prologue_index_q and prologue_active_q change
-  only at a slice start or a prologue or KLOG pick, and cordic_strike follows
-  prologue_index_q a cycle later, in which cordic_issue or cma_issue is set
-  (cma_issue also follows the slice start).
-
-cma_word_hit_q and cordic_word_hit_q now load the decoded word only for a
-valid result with a word tag, and zero otherwise, where they loaded the
-decoded tag in every cycle before. Both are read only through
-``clear``, ANDed with the context hit of the same cycle, and the context hit
-is zero whenever the word hit differs from its old value, so ``clear`` and
-the scoreboard are unchanged.
-
-Tile operand registers
-----------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 40 8 34
-
-   * - gate
-     - registers
-     - bits
-     - enable (any of)
-   * - u_cma_operand_gate
+     - reset, slice start, any candidate ready, cordic_issue, cma_issue, any
+       read bit of entry_q, write_q or port_1_q set, fused_q, any plus valid
+       bit
+   * - u_cma_operand_gate (cfp_tile)
      - cma_op_1_q, cma_op_2_q, cma_context_1_q, cma_context_2_q
      - 18
-     - reset; cma_issue; cma_op_1_q not 31; cma_op_2_q not 31
+     - reset, cma_issue, cma_op_1_q or cma_op_2_q not 31
 
-cma_op_1_q loads 31 when the multiply-add does not issue, and no operation
-has the code 31, so the pipeline is empty exactly when both stages hold 31. A
-context register is not zero only in the two cycles after a multiply-add
-issue, in which cma_op_1_q or cma_op_2_q is not 31.
+Each enable covers its registers' changes for these reasons:
 
-Tile registers left ungated
----------------------------
+* The age order and the active set change only at a slice start, at the
+  initial allocation, which needs initial_done_q low, and when a context's FIN
+  issues. constant_ready_q changes only when constant_now is set.
+* A context's scoreboard and operation counter change only when it issues,
+  which needs it to be ready, and when a result for it is written, which the
+  hit registers flag a cycle ahead.
+* The issue registers and read addresses load zero when nothing issues. A
+  register that is not zero was loaded with a pick, so cordic_issue or
+  cma_issue is set in the cycle in which it returns to zero. The one
+  exception is a start word in the last cycle of reset, which loads OP_A and
+  its constant tag while cma_issue is held low, and cma_tag[8] opens the gate
+  in the cycle after. The read_1 address and plus_2_late_address_q also follow
+  the plus valid bits and plus_2_address_q, so they keep their gate open while
+  they are not zero.
+* The reservation registers move only while a bit is set, and a new
+  reservation needs a pick. cordic_strike follows prologue_index_q a cycle
+  later, and prologue_index_q changes only at a slice start or a prologue or
+  KLOG pick, each of which sets cma_issue or cordic_issue.
+* No operation has the code 31, so the multiply-add operand pipeline is
+  empty while both of its stages hold 31, and its context registers are zero
+  then.
 
-The tile's reset stage reset_n_q sees every edge, because it carries the
-reset to every gate enable. tile_index_q follows an input port whose changes
-nothing inside the tile can predict. slice_start_q and kt_ready_q are one bit
-each, too few for a gate of their own, and their events differ from those of
-the operand gate.
+The word hits are decoded only for a result with a word tag and are zero
+otherwise. They are read only through the context hit of the same cycle, so
+the scoreboard sees the same clears as with a decode in every cycle. Bits 2
+and 1 of entry_q and bits 5 to 1 of write_q are never read, are left out of
+the flight enable and are removed by synthesis.
+
+The registers of the tile that stay on the ungated clock are reset_n_q, which
+carries the reset to every enable, tile_index_q, which follows a port, and the
+single bits slice_start_q and kt_ready_q.
+
 
 
 Accuracy
