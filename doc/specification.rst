@@ -913,6 +913,7 @@ the operation will use, so no conflict can arise after issue. Results written
 to slice constants, strike phases (KT) or the strike queue do not use the
 write port.
 
+
 Strike queue and rotator
 ========================
 
