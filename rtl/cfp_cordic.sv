@@ -37,9 +37,7 @@ module cfp_cordic #(
   localparam logic [2:0] OP_LOG_FIRST = 3'd6;
   localparam logic [2:0] OP_EXP_FIRST = 3'd7;
 
-  localparam int STAGES     = 21;
-  localparam int GROUP_SIZE = 3;
-  localparam int GROUPS     = STAGES / GROUP_SIZE;
+  localparam int STAGES = 21;
 
   localparam logic signed [19:0] PRE_REAL    = 20'sd316538;
   localparam logic signed [19:0] PRE_CPLX    = 20'sd192219;
@@ -112,41 +110,86 @@ module cfp_cordic #(
   logic out_valid_q;
   logic reentry;
 
-  // clock gates
-  logic gclk_front;
-  logic gclk_back;
-  logic gclk_stage [GROUPS];
+  // clock gates: a step is clocked only with a valid operation in front of it, and the valid bits stay
+  // on clk_core so that they clear
+  logic gclk_capture;
+  logic gclk_f1;
+  logic gclk_entry;
+  logic gclk_stage [STAGES];
+  logic gclk_scale;
+  logic gclk_term;
+  logic gclk_log;
+  logic gclk_b1;
+  logic gclk_out;
 
-  cfp_clock_gate u_gate_front (
+  cfp_clock_gate u_gate_capture (
     .clk         (clk_core),
-    .enable      (in_valid | capture_valid_q | f1_valid_q | entry_valid_q | reentry | ~rst_n),
+    .enable      (in_valid | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (gclk_front)
+    .gated_clk   (gclk_capture)
   );
 
-  for (genvar g = 0; g < GROUPS; g++) begin : gen_gate
-    logic enable;
+  cfp_clock_gate u_gate_f1 (
+    .clk         (clk_core),
+    .enable      (capture_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_f1)
+  );
 
-    always_comb begin
-      enable = ~rst_n;
-      for (int i = 0; i <= GROUP_SIZE; i++) begin
-        enable |= chain_valid[GROUP_SIZE * g + i];
-      end
-    end
+  cfp_clock_gate u_gate_entry (
+    .clk         (clk_core),
+    .enable      (f1_valid_q | reentry | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_entry)
+  );
 
+  for (genvar k = 0; k < STAGES; k++) begin : gen_gate
     cfp_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (enable),
+      .enable      (chain_valid[k] | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (gclk_stage[g])
+      .gated_clk   (gclk_stage[k])
     );
   end
 
-  cfp_clock_gate u_gate_back (
+  // the logarithm side registers load only for LOG, LOGR and KLOG, the functions whose B1 result reads them
+  function automatic logic log_family(input logic [2:0] op);
+    log_family = op == FUNC_LOG || op == FUNC_LOGR || op == FUNC_KLOG;
+  endfunction
+
+  cfp_clock_gate u_gate_scale (
     .clk         (clk_core),
-    .enable      (chain_valid[STAGES] | b1_valid_q | out_valid_q | ~rst_n),
+    .enable      ((chain_valid[STAGES - 3] & log_family(chain_side[STAGES - 3].op)) | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (gclk_back)
+    .gated_clk   (gclk_scale)
+  );
+
+  cfp_clock_gate u_gate_term (
+    .clk         (clk_core),
+    .enable      ((chain_valid[STAGES - 2] & log_family(chain_side[STAGES - 2].op)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_term)
+  );
+
+  cfp_clock_gate u_gate_log (
+    .clk         (clk_core),
+    .enable      ((chain_valid[STAGES - 1] & log_family(chain_side[STAGES - 1].op)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_log)
+  );
+
+  cfp_clock_gate u_gate_b1 (
+    .clk         (clk_core),
+    .enable      ((chain_valid[STAGES] & ~reentry) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_b1)
+  );
+
+  cfp_clock_gate u_gate_out (
+    .clk         (clk_core),
+    .enable      (b1_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_out)
   );
 
   // capture
@@ -164,7 +207,7 @@ module cfp_cordic #(
   logic                 capture_fin_q;
   logic [TAG_WIDTH-1:0] capture_tag_q;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       capture_valid_q <= 1'b0;
     end else begin
@@ -172,7 +215,7 @@ module cfp_cordic #(
     end
   end
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_capture) begin
     capture_func_q    <= in_func;
     capture_a_re_q    <= in_a_re;
     capture_a_im_q    <= in_a_im;
@@ -362,7 +405,7 @@ module cfp_cordic #(
   logic signed [12:0]   f1_estimate_next_q;
   logic [17:0]          f1_turns_q;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       f1_valid_q <= 1'b0;
     end else begin
@@ -370,7 +413,7 @@ module cfp_cordic #(
     end
   end
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_f1) begin
     f1_func_q     <= capture_func_q;
     f1_tag_q      <= capture_tag_q;
     f1_length_q   <= length;
@@ -602,7 +645,7 @@ module cfp_cordic #(
   logic [17:0]        entry_z_q;
   side_t              entry_side_q;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       entry_valid_q <= 1'b0;
     end else begin
@@ -610,7 +653,7 @@ module cfp_cordic #(
     end
   end
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_entry) begin
     entry_hyperbolic_q <= entry_hyperbolic;
     entry_vectoring_q  <= entry_vectoring;
     entry_x_q          <= entry_x;
@@ -635,7 +678,8 @@ module cfp_cordic #(
       .INDEX      (k),
       .SIDE_WIDTH (SIDE_WIDTH)
     ) u_stage (
-      .clk           (gclk_stage[k / GROUP_SIZE]),
+      .clk           (gclk_stage[k]),
+      .valid_clk     (clk_core),
       .rst_n         (rst_n),
       .in_valid      (chain_valid[k]),
       .in_hyperbolic (chain_hyperbolic[k]),
@@ -691,10 +735,13 @@ module cfp_cordic #(
 
   cfp_add #(.WIDTH(35)) u_scale_add (.a(scale_sum_q), .b(scale_carry_q), .carry_in(1'b0), .sum(scale_term));
 
-  always_ff @(posedge gclk_stage[GROUPS-1]) begin
+  always_ff @(posedge gclk_scale) begin
     scale_sum_q   <= scale_sum;
     scale_carry_q <= scale_carry;
-    scale_term_q  <= scale_term;
+  end
+
+  always_ff @(posedge gclk_term) begin
+    scale_term_q <= scale_term;
   end
 
   cfp_add #(.WIDTH(34)) u_log_sum (
@@ -720,7 +767,7 @@ module cfp_cordic #(
     .carry   (klog_turns_carry)
   );
 
-  always_ff @(posedge gclk_stage[GROUPS-1]) begin
+  always_ff @(posedge gclk_log) begin
     log_sum_q          <= log_sum;
     klog_turns_sum_q   <= klog_turns_sum;
     klog_turns_carry_q <= klog_turns_carry;
@@ -750,7 +797,7 @@ module cfp_cordic #(
     .product (angle_product)
   );
 
-  always_ff @(posedge gclk_stage[GROUPS-1]) begin
+  always_ff @(posedge gclk_log) begin
     angle_w_q <= 20'(angle_product >>> 20);
   end
 
@@ -806,7 +853,7 @@ module cfp_cordic #(
   logic [1:0]           b1_overflow_q;
   logic [1:0]           b1_negative_q;
 
-  always_ff @(posedge gclk_back) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       b1_valid_q <= 1'b0;
     end else begin
@@ -814,7 +861,7 @@ module cfp_cordic #(
     end
   end
 
-  always_ff @(posedge gclk_back) begin
+  always_ff @(posedge gclk_b1) begin
     b1_func_q     <= back_side.op;
     b1_tag_q      <= back_side.tag;
     b1_zero_q     <= back_side.zero;
@@ -880,7 +927,7 @@ module cfp_cordic #(
   logic [TAG_WIDTH-1:0] out_tag_q;
   logic [39:0]          result_q;
 
-  always_ff @(posedge gclk_back) begin
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
@@ -888,13 +935,13 @@ module cfp_cordic #(
     end
   end
 
-  always_ff @(posedge gclk_back) begin
+  always_ff @(posedge gclk_out) begin
     out_func_q <= b1_func_q;
     out_tag_q  <= b1_tag_q;
     result_q   <= result;
   end
 
-  // the result of the next cycle, for decoding ahead; out_valid follows b1_valid_q through the gate
+  // the result of the next cycle, for decoding ahead
   assign ahead_valid = b1_valid_q;
   assign ahead_tag   = b1_tag_q;
 

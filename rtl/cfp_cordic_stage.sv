@@ -4,6 +4,7 @@ module cfp_cordic_stage #(
   parameter bit CIRCULAR_ROTATION_ONLY = 1'b0
 ) (
   input  logic                  clk,
+  input  logic                  valid_clk,
   input  logic                  rst_n,
   input  logic                  in_valid,
   input  logic                  in_hyperbolic,
@@ -103,7 +104,8 @@ module cfp_cordic_stage #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  // valid_clk must see an edge in the cycle after the stage has loaded, so that valid_q clears
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
     end else begin

@@ -350,6 +350,7 @@ module cfp_strike_rot (
       .CIRCULAR_ROTATION_ONLY (1'b1)
     ) u_stage (
       .clk           (gclk_stage[k / GROUP_SIZE]),
+      .valid_clk     (gclk_stage[k / GROUP_SIZE]),
       .rst_n         (rst_n),
       .in_valid      (chain_valid[k]),
       .in_hyperbolic (1'b0),
