@@ -34,11 +34,23 @@ module cfp_strike_rot (
 
   localparam int SIDE_WIDTH = $bits(side_t);
 
+  // the queue, the current node and the slice settings change only on these four events, and each
+  // register keeps its own load condition behind the gate.
+  logic start;
+  logic gclk_queue;
+
+  cfp_clock_gate u_gate_queue (
+    .clk         (clk_core),
+    .enable      (fin_issue | fin_valid | start | slice_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_queue)
+  );
+
   // slice settings
   logic [4:0] strikes_q;
   logic [4:0] nodes_q;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge gclk_queue) begin
     if (slice_start) begin
       strikes_q <= strike_count;
       nodes_q   <= node_count;
@@ -54,9 +66,8 @@ module cfp_strike_rot (
   logic [1:0]  fill_q;
   logic [1:0]  head_q;
   logic [2:0]  space_q;
-  logic        start;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge gclk_queue) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (fin_issue && tail_q == 2'(i)) begin
         entry_uf_q[i] <= fin_uf;
@@ -68,7 +79,7 @@ module cfp_strike_rot (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge gclk_queue) begin
     if (!rst_n) begin
       tail_q  <= 2'd0;
       fill_q  <= 2'd0;
@@ -125,7 +136,7 @@ module cfp_strike_rot (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge gclk_queue) begin
     if (!rst_n) begin
       head_full_q <= 1'b0;
       head_fill_q <= 1'b0;
@@ -162,20 +173,23 @@ module cfp_strike_rot (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      busy_q       <= 1'b0;
-      node_index_q <= 5'd0;
+      busy_q <= 1'b0;
     end else begin
-      busy_q       <= issue & ~last_strike;
-      if (slice_start) begin
-        node_index_q <= 5'd0;
-      end else if (start) begin
-        node_index_q <= node_index_q + 5'd1;
-      end
+      busy_q <= issue & ~last_strike;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    strike_q <= strike + 4'd1;
+  always_ff @(posedge gclk_queue) begin
+    if (!rst_n) begin
+      node_index_q <= 5'd0;
+    end else if (slice_start) begin
+      node_index_q <= 5'd0;
+    end else if (start) begin
+      node_index_q <= node_index_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge gclk_queue) begin
     if (start) begin
       first_node_q <= first_node;
       last_node_q  <= last_node;
@@ -187,7 +201,7 @@ module cfp_strike_rot (
   logic [18:0] node_x0_q;
   logic [17:0] node_theta_q;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge gclk_queue) begin
     if (start) begin
       node_uf_q    <= head_uf;
       node_x0_q    <= head_x0;
@@ -195,7 +209,7 @@ module cfp_strike_rot (
     end
   end
 
-  // clock gates
+  // stage groups of three: the rotations of a node issue back to back, so a gate per stage saves little
   logic        issue_valid_q;
   logic        product_valid_q;
   logic        chain_valid [STAGES+1];
@@ -242,7 +256,9 @@ module cfp_strike_rot (
     end
   end
 
+  // strike_q is read only while busy_q, in the cycle after an issue, when this gate was enabled
   always_ff @(posedge gclk_front) begin
+    strike_q            <= strike + 4'd1;
     issue_kt_q          <= kt;
     issue_side_q.strike <= strike;
     issue_side_q.load   <= first_node;
