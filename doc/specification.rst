@@ -567,6 +567,63 @@ so the sequencer never issues an operation whose F2 slot (t+2) or re-entry
 slot (t+24) meets the F2 or re-entry slot of another operation. The CORDIC
 itself has no arbitration.
 
+Clock gating
+------------
+
+Every pipeline step of the CORDIC has a clock gate of its own and is clocked
+only when an operation enters it. A gate's enable is the valid bit in front of
+its step, and it is also asserted while ``rst_n`` is low. The valid bits are on
+the ungated clock, because a valid bit must see an edge in the cycle after its
+operation has moved on in order to clear. Below, ``chain_valid[k]`` is the
+valid bit in front of stage k (index 0 is the entry register and index k + 1
+the output of stage k), ``reentry`` is ``chain_valid[21]`` with a first-pass
+code (6 or 7) in the side's op field, and a log-family op is LOG, LOGR or KLOG.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - gate
+     - registers
+     - enable, or ``rst_n`` low
+   * - ``u_gate_capture``
+     - ``capture_*_q`` but ``capture_valid_q``
+     - ``in_valid``
+   * - ``u_gate_f1``
+     - ``f1_*_q`` but ``f1_valid_q``
+     - ``capture_valid_q``
+   * - ``u_gate_entry``
+     - ``entry_*_q`` but ``entry_valid_q``
+     - ``f1_valid_q`` or ``reentry``
+   * - ``gen_gate[k].u_gate``
+     - ``x_q``, ``y_q``, ``z_q``, ``side_q``, ``hyperbolic_q`` and
+       ``vectoring_q`` of stage k
+     - ``chain_valid[k]``
+   * - ``u_gate_scale``
+     - ``scale_sum_q``, ``scale_carry_q``
+     - ``chain_valid[18]`` with a log-family op in stage 17's side
+   * - ``u_gate_term``
+     - ``scale_term_q``
+     - ``chain_valid[19]`` with a log-family op in stage 18's side
+   * - ``u_gate_log``
+     - ``log_sum_q``, ``klog_turns_sum_q``, ``klog_turns_carry_q``,
+       ``angle_w_q``
+     - ``chain_valid[20]`` with a log-family op in stage 19's side
+   * - ``u_gate_b1``
+     - ``b1_*_q`` but ``b1_valid_q``
+     - ``chain_valid[21]`` and not ``reentry``
+   * - ``u_gate_out``
+     - ``out_func_q``, ``out_tag_q``, ``result_q``
+     - ``b1_valid_q``
+
+Every gated register is read only in the cycle after a load under its enable,
+so the value that it holds between operations is never used. Only B1 reads the
+logarithm side registers, and only for a log-family op, whose op field is the
+same in stages 17 to 20. The output ports hold the last result between results.
+The tile reads ``out_func``, ``out_tag``, ``out_re``, ``out_im`` and ``out_kt``
+only under ``out_valid``, and the sequencer uses ``ahead_tag`` only together
+with ``ahead_valid``. No latency changes with the gating.
+
 
 Multiply-add
 ============
@@ -935,6 +992,44 @@ at the end of r+24:
 If ψ lies outside [−¼, ¼) turn, ψ gains ½ turn and X0 is negated. The rotation
 of (±X0, 0, ψ) returns the C word
 :math:`x = \tfrac12 e^{\operatorname{Re} L}\cos(2\pi\psi)` in its x half.
+
+Clock gating
+------------
+
+The issue, product and start registers of the rotator share one gate, and each
+group of three stages has one, enabled while a rotation is in front of the
+group or in it. The rotations of a node issue in consecutive cycles, so a gate
+per stage would save little. The strike queue, the current node and the slice settings change
+only when a FIN issues (``fin_issue``), a FIN result arrives (``fin_valid``), a
+node starts (``start``) or a slice starts (``slice_start``). They are clocked
+through ``u_gate_queue``, enabled by these four events or while ``rst_n`` is
+low, and each register keeps its own load condition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - registers
+     - load
+   * - ``entry_uf_q``
+     - ``fin_issue``, at the tail
+   * - ``entry_x0_q``, ``entry_theta_q``
+     - ``fin_valid``, at the oldest reserved entry
+   * - ``tail_q``, ``fill_q``, ``head_q``, ``space_q``, ``entry_full_q``,
+       ``head_full_q``, ``head_fill_q``
+     - every enabled cycle, from the events
+   * - ``node_uf_q``, ``node_x0_q``, ``node_theta_q``, ``first_node_q``,
+       ``last_node_q``
+     - ``start``
+   * - ``node_index_q``
+     - ``slice_start`` (cleared) or ``start``
+   * - ``strikes_q``, ``nodes_q``
+     - ``slice_start``
+
+In a cycle without these events the queue's state does not change, and
+``head_full_q`` and ``head_fill_q``, which are registered from its next state,
+would reload their own values. ``strike_q`` is clocked through the front gate,
+because it is read only while ``busy_q`` is set, in the cycle after an issue.
 
 
 Accumulators and unload
@@ -1320,8 +1415,8 @@ stay out of the chains. The tile has four chains. The top has sixteen clk_core
 chains, each through one tile's four chains and part of the top's registers,
 and one clk_fabric chain, so ``scan_in`` and ``scan_out`` are 17 bits wide.
 Chains never mix clocks. Clock gates are the kit's ICGx1 behind cfp_clock_gate
-with scan_en on the test enable: one per register-file word, per CORDIC stage
-group and per accumulator.
+with scan_en on the test enable: one per register-file word, per CORDIC
+pipeline step, per rotator stage group and per accumulator.
 
 Power
 -----
