@@ -572,9 +572,9 @@ Clock gating
 
 Every pipeline step of the CORDIC has a clock gate of its own and is clocked
 only when an operation enters it. A gate's enable is the valid bit in front of
-its step, and it is also asserted while ``rst_n`` is low. The valid bits are on
-the ungated clock, because a valid bit must see an edge in the cycle after its
-operation has moved on in order to clear. Below, ``chain_valid[k]`` is the
+its step. The valid bits are on the ungated clock, because a valid bit must see
+an edge in the cycle after its operation has moved on in order to clear. The
+gated registers have no reset, so these enables are not forced on in reset. Below, ``chain_valid[k]`` is the
 valid bit in front of stage k (index 0 is the entry register and index k + 1
 the output of stage k), ``reentry`` is ``chain_valid[21]`` with a first-pass
 code (6 or 7) in the side's op field, and a log-family op is LOG, LOGR or KLOG.
@@ -585,7 +585,7 @@ code (6 or 7) in the side's op field, and a log-family op is LOG, LOGR or KLOG.
 
    * - gate
      - registers
-     - enable, or ``rst_n`` low
+     - enable
    * - ``u_gate_capture``
      - ``capture_*_q`` but ``capture_valid_q``
      - ``in_valid``

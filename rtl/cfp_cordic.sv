@@ -111,7 +111,7 @@ module cfp_cordic #(
   logic reentry;
 
   // clock gates: a step is clocked only with a valid operation in front of it, and the valid bits stay
-  // on clk_core so that they clear
+  // on clk_core so that they clear. the gated registers have no reset, so no enable is forced on in reset
   logic gclk_capture;
   logic gclk_f1;
   logic gclk_entry;
@@ -124,21 +124,21 @@ module cfp_cordic #(
 
   cfp_clock_gate u_gate_capture (
     .clk         (clk_core),
-    .enable      (in_valid | ~rst_n),
+    .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (gclk_capture)
   );
 
   cfp_clock_gate u_gate_f1 (
     .clk         (clk_core),
-    .enable      (capture_valid_q | ~rst_n),
+    .enable      (capture_valid_q),
     .test_enable (scan_en),
     .gated_clk   (gclk_f1)
   );
 
   cfp_clock_gate u_gate_entry (
     .clk         (clk_core),
-    .enable      (f1_valid_q | reentry | ~rst_n),
+    .enable      (f1_valid_q | reentry),
     .test_enable (scan_en),
     .gated_clk   (gclk_entry)
   );
@@ -146,7 +146,7 @@ module cfp_cordic #(
   for (genvar k = 0; k < STAGES; k++) begin : gen_gate
     cfp_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (chain_valid[k] | ~rst_n),
+      .enable      (chain_valid[k]),
       .test_enable (scan_en),
       .gated_clk   (gclk_stage[k])
     );
@@ -159,35 +159,35 @@ module cfp_cordic #(
 
   cfp_clock_gate u_gate_scale (
     .clk         (clk_core),
-    .enable      ((chain_valid[STAGES - 3] & log_family(chain_side[STAGES - 3].op)) | ~rst_n),
+    .enable      (chain_valid[STAGES - 3] & log_family(chain_side[STAGES - 3].op)),
     .test_enable (scan_en),
     .gated_clk   (gclk_scale)
   );
 
   cfp_clock_gate u_gate_term (
     .clk         (clk_core),
-    .enable      ((chain_valid[STAGES - 2] & log_family(chain_side[STAGES - 2].op)) | ~rst_n),
+    .enable      (chain_valid[STAGES - 2] & log_family(chain_side[STAGES - 2].op)),
     .test_enable (scan_en),
     .gated_clk   (gclk_term)
   );
 
   cfp_clock_gate u_gate_log (
     .clk         (clk_core),
-    .enable      ((chain_valid[STAGES - 1] & log_family(chain_side[STAGES - 1].op)) | ~rst_n),
+    .enable      (chain_valid[STAGES - 1] & log_family(chain_side[STAGES - 1].op)),
     .test_enable (scan_en),
     .gated_clk   (gclk_log)
   );
 
   cfp_clock_gate u_gate_b1 (
     .clk         (clk_core),
-    .enable      ((chain_valid[STAGES] & ~reentry) | ~rst_n),
+    .enable      (chain_valid[STAGES] & ~reentry),
     .test_enable (scan_en),
     .gated_clk   (gclk_b1)
   );
 
   cfp_clock_gate u_gate_out (
     .clk         (clk_core),
-    .enable      (b1_valid_q | ~rst_n),
+    .enable      (b1_valid_q),
     .test_enable (scan_en),
     .gated_clk   (gclk_out)
   );
