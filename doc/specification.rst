@@ -567,7 +567,6 @@ so the sequencer never issues an operation whose F2 slot (t+2) or re-entry
 slot (t+24) meets the F2 or re-entry slot of another operation. The CORDIC
 itself has no arbitration.
 
-
 Multiply-add
 ============
 
@@ -935,7 +934,6 @@ at the end of r+24:
 If ψ lies outside [−¼, ¼) turn, ψ gains ½ turn and X0 is negated. The rotation
 of (±X0, 0, ψ) returns the C word
 :math:`x = \tfrac12 e^{\operatorname{Re} L}\cos(2\pi\psi)` in its x half.
-
 
 Accumulators and unload
 =======================
@@ -1370,72 +1368,42 @@ Clock gating
 
 Revision 1.2 clocks a register only in the cycles in which it may load a new
 value, to cut the energy of the sustained workload (section Power). Every gate
-is the kit's ICGx1 behind cfp_clock_gate, with ``scan_en`` on its test enable,
-and every enable is also asserted while ``rst_n`` is low, so every register
-with a reset sees edges in reset. A register that now holds its value in a
-cycle where it loaded before is read in no such cycle, as each unit's text
-below shows, so the tile's ports carry the same values in every cycle that is
-compared, and no latency, issue slot or cycle count changes.
+is the kit's ICGx1 behind cfp_clock_gate, with ``scan_en`` on its test enable.
+Where a gate's registers have a synchronous reset, its enable is also asserted
+while the unit's ``rst_n`` is low, so that they see edges in reset. The tile
+drives every unit's ``rst_n`` from its reset register ``reset_n_q``, never
+from the port.
 
-A register of the CORDIC or of the strike rotator is clocked only in the cycles
-in which it loads an operation. Each pipeline step has its own clock gate, and
-its enable is the valid bit of the register in front of it, so a step is
-clocked once for each operation that passes through it. The valid bits
-themselves are on the ungated clock. A valid bit must see an edge in the cycle
-after its operation has moved on, so that it clears, and behind its own step's
-gate it would hold its last value.
-
-In the CORDIC and the rotator every enable is a
-registered valid bit or a valid bit combined with at most two or three
-registered bits, and none comes from the sequencer's issue choice. No latency
-and no cycle count changes: a CORDIC pass still takes 27 cycles from context
-read to write-back (49 for LOG and EXP), and a strike rotation is still
-accumulated at the end of r+24.
-
-CORDIC stage
-------------
-
-cfp_cordic_stage holds its own gate (``u_gate``), whose enable is the stage's
-``in_valid``. The CORDIC and the rotator instantiate the same stage.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 44
-
-   * - registers
-     - clock
-     - loads
-   * - ``x_q``, ``y_q``, ``z_q``, ``side_q``, ``hyperbolic_q``,
-       ``vectoring_q``
-     - ``u_gate``
-     - when ``in_valid`` is 1
-   * - ``valid_q``
-     - ungated
-     - every cycle, cleared in reset
-
-A stage's data registers are read by the next stage, which loads only when the
-stage's ``valid_q`` is 1, that is in the cycle after the stage loaded. Every
-other reader of a stage output qualifies it with the valid bit of that
-position, as listed below. In cycles without an operation the registers hold
-the last operation's values instead of the values computed from the stage in
-front, and nothing reads them then.
+Valid bits stay on the ungated clock, because a valid bit must see an edge in
+the cycle after its operation has moved on in order to clear. A register that
+now holds its value in a cycle where it loaded before is read in no such
+cycle, as each unit's text below shows. The tile's outputs therefore carry the
+same values as in revision 1.1 in every cycle where their valid is asserted,
+and no latency, issue slot or cycle count changes. The enables are registered
+valid bits or shallow logic on registered bits, except in the sequencer, whose
+enables also use each candidate's readiness (section Sequencer below). The
+sign-off times every enable against its gate's own clock.
 
 CORDIC
 ------
 
-In the CORDIC, ``chain_valid[k]`` is the valid bit in front of stage k (index
-0 is the entry register, index k + 1 the output of stage k), and ``reentry``
-is ``chain_valid[21]`` with the first-pass codes 6 or 7 in the side's op
-field. The log family is LOG, LOGR and KLOG (op codes 0, 1 and 5), the only
-functions whose B1 result reads the logarithm side registers.
+
+Every pipeline step of the CORDIC has a clock gate of its own and is clocked
+only when an operation enters it. A gate's enable is the valid bit in front of
+its step. The valid bits are on the ungated clock, because a valid bit must see
+an edge in the cycle after its operation has moved on in order to clear. The
+gated registers have no reset, so these enables are not forced on in reset.
+Below, ``chain_valid[k]`` is the valid bit in front of stage k (index 0 is the entry register and index k + 1
+the output of stage k), ``reentry`` is ``chain_valid[21]`` with a first-pass
+code (6 or 7) in the side's op field, and a log-family op is LOG, LOGR or KLOG.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 18 44 38
 
    * - gate
      - registers
-     - enable (or ``rst_n`` low)
+     - enable
    * - ``u_gate_capture``
      - ``capture_*_q`` but ``capture_valid_q``
      - ``in_valid``
@@ -1445,19 +1413,20 @@ functions whose B1 result reads the logarithm side registers.
    * - ``u_gate_entry``
      - ``entry_*_q`` but ``entry_valid_q``
      - ``f1_valid_q`` or ``reentry``
-   * - stage k ``u_gate``
-     - the stage's data registers
+   * - ``gen_gate[k].u_gate``
+     - ``x_q``, ``y_q``, ``z_q``, ``side_q``, ``hyperbolic_q`` and
+       ``vectoring_q`` of stage k
      - ``chain_valid[k]``
    * - ``u_gate_scale``
      - ``scale_sum_q``, ``scale_carry_q``
-     - ``chain_valid[18]`` and a log-family op in ``chain_side[18]``
+     - ``chain_valid[18]`` with a log-family op in stage 17's side
    * - ``u_gate_term``
      - ``scale_term_q``
-     - ``chain_valid[19]`` and a log-family op in ``chain_side[19]``
+     - ``chain_valid[19]`` with a log-family op in stage 18's side
    * - ``u_gate_log``
      - ``log_sum_q``, ``klog_turns_sum_q``, ``klog_turns_carry_q``,
        ``angle_w_q``
-     - ``chain_valid[20]`` and a log-family op in ``chain_side[20]``
+     - ``chain_valid[20]`` with a log-family op in stage 19's side
    * - ``u_gate_b1``
      - ``b1_*_q`` but ``b1_valid_q``
      - ``chain_valid[21]`` and not ``reentry``
@@ -1465,72 +1434,52 @@ functions whose B1 result reads the logarithm side registers.
      - ``out_func_q``, ``out_tag_q``, ``result_q``
      - ``b1_valid_q``
 
-The valid bits ``capture_valid_q``, ``f1_valid_q``, ``entry_valid_q``,
-``b1_valid_q``, ``out_valid_q`` and each stage's ``valid_q`` stay on the
-ungated clock. The front gate, the back gate and the seven stage-group gates
-are removed, so the CORDIC has 29 gates in place of 9.
-
-Each gated register is read only in the cycle after a load under its enable:
-
-* F1 reads the capture registers, and F1 loads only when ``capture_valid_q``
-  is 1.
-* The entry multiplexer reads the F1 registers only when ``f1_valid_q`` is 1.
-  A re-entry takes priority over F1 in the multiplexer, as before.
-* ``reentry`` and B1 read the side, x, y and z of stage 20 only when
-  ``chain_valid[21]`` is 1.
-* The logarithm side registers are read by B1 only for a log-family op, one
-  cycle after they loaded for that same pass. The op field does not change
-  from stage 18 to stage 20, so the gates of the three alignments see the
-  same op.
-* B2 reads the B1 registers, and the output registers load only when
-  ``b1_valid_q`` is 1. The sequencer compares ``ahead_tag`` (``b1_tag_q``)
-  only together with ``ahead_valid``.
-* The tile reads ``out_func``, ``out_tag``, ``out_re``, ``out_im`` and
-  ``out_kt`` only under ``out_valid``: for the write port, the constants, the
-  strike phases and the strike queue. Between results these ports now hold the
-  last result.
+Every gated register is read only in the cycle after a load under its enable,
+so the value that it holds between operations is never used. Only B1 reads the
+logarithm side registers, and only for a log-family op, whose op field is the
+same in stages 17 to 20. The output ports hold the last result between results.
+The tile reads ``out_func``, ``out_tag``, ``out_re``, ``out_im`` and ``out_kt``
+only under ``out_valid``, and the sequencer uses ``ahead_tag`` only together
+with ``ahead_valid``. No latency changes with the gating.
 
 Strike rotator
 --------------
 
+The issue, product and start registers of the rotator share one gate, and each
+group of three stages has one, enabled while a rotation is in front of the
+group or in it. The rotations of a node issue in consecutive cycles, so a gate
+per stage would save little. The strike queue, the current node and the slice
+settings change only when a FIN issues (``fin_issue``), a FIN result arrives (``fin_valid``), a
+node starts (``start``) or a slice starts (``slice_start``). They are clocked
+through ``u_gate_queue``, enabled by these four events or while ``rst_n`` is
+low, and each register keeps its own load condition:
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 48 52
 
-   * - gate
-     - registers
-     - enable (or ``rst_n`` low)
-   * - ``u_gate_queue``
-     - ``entry_uf_q``, ``entry_x0_q``, ``entry_theta_q``, ``entry_full_q``,
-       ``tail_q``, ``fill_q``, ``head_q``, ``space_q``, ``head_full_q``,
-       ``head_fill_q``, ``node_uf_q``, ``node_x0_q``, ``node_theta_q``,
-       ``node_index_q``, ``first_node_q``, ``last_node_q``, ``strikes_q``,
-       ``nodes_q``
-     - ``fin_issue``, ``fin_valid``, ``start`` or ``slice_start``
-   * - ``u_gate_front``
-     - the issue, product and start registers with their valid bits, and
-       ``strike_q``
-     - ``issue``, ``issue_valid_q``, ``product_valid_q`` or
-       ``chain_valid[0]`` (unchanged)
-   * - stage k ``u_gate``
-     - the stage's data registers
-     - ``chain_valid[k]``
+   * - registers
+     - load
+   * - ``entry_uf_q``
+     - ``fin_issue``, at the tail
+   * - ``entry_x0_q``, ``entry_theta_q``
+     - ``fin_valid``, at the oldest reserved entry
+   * - ``tail_q``, ``fill_q``, ``head_q``, ``space_q``, ``entry_full_q``,
+       ``head_full_q``, ``head_fill_q``
+     - every enabled cycle, from the events
+   * - ``node_uf_q``, ``node_x0_q``, ``node_theta_q``, ``first_node_q``,
+       ``last_node_q``
+     - ``start``
+   * - ``node_index_q``
+     - ``slice_start`` (cleared) or ``start``
+   * - ``strikes_q``, ``nodes_q``
+     - ``slice_start``
 
-Each register behind ``u_gate_queue`` keeps its own load condition, and the
-gate only removes the cycles in which none of the four events occurs. In such
-a cycle the queue's state does not change, and ``head_full_q`` and
-``head_fill_q``, which are registered from the queue's next state, would
-reload their own values. ``strike_q`` is read only while ``busy_q`` is 1,
-which follows an issue cycle, and the front gate is enabled in every issue
-cycle. The rotations of a node issue in consecutive cycles, so the front's
-enable adds only three cycles to a node's sixteen and stays as it is.
+In a cycle without these events the queue's state does not change, and
+``head_full_q`` and ``head_fill_q``, which are registered from its next state,
+would reload their own values. ``strike_q`` is clocked through the front gate,
+because it is read only while ``busy_q`` is set, in the cycle after an issue.
 
-``busy_q`` and each stage's ``valid_q`` stay on the ungated clock. The seven
-stage-group gates are removed, so the rotator has 23 gates in place of 8.
-
-The accumulators read ``acc_strike``, ``acc_value`` and ``acc_load`` only when
-``acc_valid`` is 1, and ``last_done`` is qualified by the valid bit of stage
-20, so the stale stage-20 registers between rotations are never read.
 
 Multiply-add
 ------------
