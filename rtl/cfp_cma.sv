@@ -46,13 +46,13 @@ module cfp_cma #(
   localparam int DIAG   = 0;
 
   // operation stages: issue cycle t is stage 0, the result leaves stage 5
-  logic [5:1]          op_valid_q;
+  logic [5:1]           op_valid_q;
   logic [TAG_WIDTH-1:0] op_tag_q [5:1];
-  logic [5:1]          op_fused_q;
-  logic [5:1]          op_wrap_q;
-  logic [3:1]          op_c_negate_q;
-  logic [4:0]          second_modifiers_q;
-  logic [4:0]          second_shift_q;
+  logic [4:1]           op_fused_q;
+  logic [4:1]           op_wrap_q;
+  logic [3:1]           op_c_negate_q;
+  logic [4:0]           second_modifiers_q;
+  logic [4:0]           second_shift_q;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -62,28 +62,9 @@ module cfp_cma #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    op_tag_q[1]      <= in_tag;
-    op_fused_q[1]    <= in_fused;
-    op_wrap_q[1]     <= in_wrap_im;
-    op_c_negate_q[1] <= in_c_negate;
-    for (int k = 2; k <= 5; k++) begin
-      op_tag_q[k]   <= op_tag_q[k-1];
-      op_fused_q[k] <= op_fused_q[k-1];
-      op_wrap_q[k]  <= op_wrap_q[k-1];
-    end
-    op_c_negate_q[2] <= op_c_negate_q[1];
-    op_c_negate_q[3] <= op_c_negate_q[2];
-    if (in_valid) begin
-      second_modifiers_q <= in_modifiers_2;
-      second_shift_q     <= in_shift_2;
-    end
-  end
-
   // operand registers: product 1 at the end of t, product 2 at the end of t+1
   logic               take_second;
   logic               product_valid_q;
-  logic               product_second_q;
   logic signed [19:0] a_re_q;
   logic signed [19:0] a_im_q;
   logic signed [19:0] a_ri_q;
@@ -103,10 +84,6 @@ module cfp_cma #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    product_second_q <= take_second;
-  end
-
   logic operand_clk;
 
   cfp_clock_gate u_operand_gate (
@@ -115,6 +92,17 @@ module cfp_cma #(
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
+
+  // The operation fields share the operand gate. The second product's cycle loads them with idle
+  // inputs, which nothing reads, because op_valid_q[1] is 0 in the cycle after it.
+  always_ff @(posedge operand_clk) begin
+    op_tag_q[1]        <= in_tag;
+    op_fused_q[1]      <= in_fused;
+    op_wrap_q[1]       <= in_wrap_im;
+    op_c_negate_q[1]   <= in_c_negate;
+    second_modifiers_q <= in_modifiers_2;
+    second_shift_q     <= in_shift_2;
+  end
 
   // The read data enter the operand registers through one and-or level; every select and the
   // operands that do not come from the register file are early.
@@ -238,7 +226,6 @@ module cfp_cma #(
   );
 
   logic               m1_valid_q;
-  logic               m1_second_q;
   logic [81:0]        rr_q;
   logic [81:0]        ii_q;
   logic [81:0]        ri_q;
@@ -254,15 +241,27 @@ module cfp_cma #(
     end
   end
 
+  logic product_clk;
+
+  cfp_clock_gate u_product_gate (
+    .clk         (clk_core),
+    .enable      (~rst_n | product_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
   // the ri product is ai bi under diag: its a operand was chosen at capture
-  always_ff @(posedge clk_core) begin
-    m1_second_q   <= product_second_q;
-    rr_q          <= {rr_carry, rr_sum};
-    ii_q          <= {ii_carry, ii_sum};
-    ri_q          <= {ri_carry, ri_sum};
-    ir_q          <= {ir_carry, ir_sum};
-    m1_shift_re_q <= shift_re_q;
-    m1_shift_im_q <= shift_im_q;
+  always_ff @(posedge product_clk) begin
+    rr_q             <= {rr_carry, rr_sum};
+    ii_q             <= {ii_carry, ii_sum};
+    ri_q             <= {ri_carry, ri_sum};
+    ir_q             <= {ir_carry, ir_sum};
+    m1_shift_re_q    <= shift_re_q;
+    m1_shift_im_q    <= shift_im_q;
+    op_tag_q[2]      <= op_tag_q[1];
+    op_fused_q[2]    <= op_fused_q[1];
+    op_wrap_q[2]     <= op_wrap_q[1];
+    op_c_negate_q[2] <= op_c_negate_q[1];
   end
 
   // stage M2: sum of the two row pairs
@@ -303,27 +302,28 @@ module cfp_cma #(
   assign sum_re = {low_re[30] ? high_re[1] : high_re[0], low_re[29:0]};
   assign sum_im = {low_im[30] ? high_im[1] : high_im[0], low_im[29:0]};
 
-  logic               m2_valid_q;
-  logic               m2_second_q;
   logic signed [40:0] sum_re_q;
   logic signed [40:0] sum_im_q;
   logic [4:0]         m2_shift_re_q;
   logic [4:0]         m2_shift_im_q;
+  logic               sum_clk;
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      m2_valid_q <= 1'b0;
-    end else begin
-      m2_valid_q <= m1_valid_q;
-    end
-  end
+  cfp_clock_gate u_sum_gate (
+    .clk         (clk_core),
+    .enable      (~rst_n | m1_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
 
-  always_ff @(posedge clk_core) begin
-    m2_second_q   <= m1_second_q;
-    sum_re_q      <= sum_re;
-    sum_im_q      <= sum_im;
-    m2_shift_re_q <= m1_shift_re_q;
-    m2_shift_im_q <= m1_shift_im_q;
+  always_ff @(posedge sum_clk) begin
+    sum_re_q         <= sum_re;
+    sum_im_q         <= sum_im;
+    m2_shift_re_q    <= m1_shift_re_q;
+    m2_shift_im_q    <= m1_shift_im_q;
+    op_tag_q[3]      <= op_tag_q[2];
+    op_fused_q[3]    <= op_fused_q[2];
+    op_wrap_q[3]     <= op_wrap_q[2];
+    op_c_negate_q[3] <= op_c_negate_q[2];
   end
 
   // addend, taken at t+2
@@ -365,18 +365,22 @@ module cfp_cma #(
 
   cfp_add #(.WIDTH(42)) u_first_im (.a(shifted_im), .b(42'(c_im_q)), .carry_in(1'b0), .sum(first_im));
 
+  // an operation in stage 3 has its first product in M2
   logic first_clk;
 
   cfp_clock_gate u_first_gate (
     .clk         (clk_core),
-    .enable      (~rst_n | (m2_valid_q & ~m2_second_q)),
+    .enable      (~rst_n | op_valid_q[3]),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
   always_ff @(posedge first_clk) begin
-    first_re_q <= first_re;
-    first_im_q <= first_im;
+    first_re_q    <= first_re;
+    first_im_q    <= first_im;
+    op_tag_q[4]   <= op_tag_q[3];
+    op_fused_q[4] <= op_fused_q[3];
+    op_wrap_q[4]  <= op_wrap_q[3];
   end
 
   // The second product's shift is 12, 15 or 16 in every fused operation of the list, so the final stage
@@ -426,8 +430,9 @@ module cfp_cma #(
   );
 
   always_ff @(posedge result_clk) begin
-    re_q <= result_re;
-    im_q <= result_im;
+    re_q        <= result_re;
+    im_q        <= result_im;
+    op_tag_q[5] <= op_tag_q[4];
   end
 
   // the result of the next cycle, for decoding ahead
