@@ -135,14 +135,6 @@ module cfp_node_gen #(
 
   cfp_add #(.WIDTH(25)) u_u_step (.a(u_uf_q), .b(step), .carry_in(1'b0), .sum(u_uf_next));
 
-  always_ff @(posedge clk_core) begin
-    if (init_q) begin
-      u_uf_q <= first_uf;
-    end else if (u_prep) begin
-      u_uf_q <= u_uf_next;
-    end
-  end
-
   logic        u1_valid_q;
   logic [18:0] u1_u_q;
   logic [24:0] u1_uf_q;
@@ -182,10 +174,33 @@ module cfp_node_gen #(
     .carry  (square_carry)
   );
 
-  always_ff @(posedge clk_core) begin
-    u1_u_q     <= node_u(u_uf_q);
-    u1_uf_q    <= u_uf_q;
-    u1_s_q     <= node_s(node_u(u_uf_q));
+  // A slice's first cycle loads stage 1 with the last node of the slice before, which nothing reads,
+  // because init_q never meets u_prep.
+  logic prepare_u_clk;
+  logic square_clk;
+
+  cfp_clock_gate u_prepare_u_gate (
+    .clk         (clk_core),
+    .enable      (~rst_n | init_q | u_prep),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_u_clk)
+  );
+
+  always_ff @(posedge prepare_u_clk) begin
+    u_uf_q  <= init_q ? first_uf : u_uf_next;
+    u1_u_q  <= node_u(u_uf_q);
+    u1_uf_q <= u_uf_q;
+    u1_s_q  <= node_s(node_u(u_uf_q));
+  end
+
+  cfp_clock_gate u_square_gate (
+    .clk         (clk_core),
+    .enable      (~rst_n | u1_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     u2_sum_q   <= square_sum;
     u2_carry_q <= square_carry;
     u2_uf_q    <= u1_uf_q;
@@ -320,16 +335,20 @@ module cfp_node_gen #(
 
   cfp_add #(.WIDTH(25)) u_x_step (.a(x_uf_q), .b(step), .carry_in(1'b0), .sum(x_uf_next));
 
-  always_ff @(posedge clk_core) begin
-    if (init_q) begin
-      x_uf_q <= first_uf;
-    end else if (x_prep) begin
-      x_uf_q <= x_uf_next;
-    end
-    if (x_prep) begin
-      x_s_q  <= node_s(node_u(x_uf_q));
-      x_us_q <= node_us(x_uf_q, node_s(node_u(x_uf_q)));
-    end
+  // lane X reads x_s_q and x_us_q only while a node is held, and every node is taken at a preparation
+  logic prepare_x_clk;
+
+  cfp_clock_gate u_prepare_x_gate (
+    .clk         (clk_core),
+    .enable      (~rst_n | init_q | x_prep),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_x_clk)
+  );
+
+  always_ff @(posedge prepare_x_clk) begin
+    x_uf_q <= init_q ? first_uf : x_uf_next;
+    x_s_q  <= node_s(node_u(x_uf_q));
+    x_us_q <= node_us(x_uf_q, node_s(node_u(x_uf_q)));
   end
 
   logic               m1_valid_q;
@@ -367,7 +386,16 @@ module cfp_node_gen #(
     .carry  (product_carry)
   );
 
-  always_ff @(posedge clk_core) begin
+  logic product_clk;
+
+  cfp_clock_gate u_product_gate (
+    .clk         (clk_core),
+    .enable      (~rst_n | x_issue_suh | x_issue_xs),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     m1_xs_q    <= x_issue_xs;
     m1_s_q     <= x_s_q;
     m1_sum_q   <= product_sum;
@@ -411,10 +439,17 @@ module cfp_node_gen #(
   assign x_write   = m1_valid_q & m1_xs_q;
   assign xs_im_new = negated_round[31:12];
 
-  always_ff @(posedge clk_core) begin
-    if (m1_valid_q && !m1_xs_q) begin
-      suh_re_q <= 20'($signed(suh_rounded[32:16]));
-    end
+  logic suh_clk;
+
+  cfp_clock_gate u_suh_gate (
+    .clk         (clk_core),
+    .enable      (~rst_n | (m1_valid_q & ~m1_xs_q)),
+    .test_enable (scan_en),
+    .gated_clk   (suh_clk)
+  );
+
+  always_ff @(posedge suh_clk) begin
+    suh_re_q <= 20'($signed(suh_rounded[32:16]));
   end
 
   // lane X queue: XS, SUH
