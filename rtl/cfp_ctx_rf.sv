@@ -24,13 +24,21 @@ module cfp_ctx_rf #(
   logic [39:0] word [NODE_CONTEXTS][WORDS];
 
   for (genvar c = 0; c < NODE_CONTEXTS; c++) begin : gen_context
+    logic        select;
+    logic [39:0] data;
+
+    // The write data reach a context only while it is written, so the data pins of the other words
+    // stay still when the result buses move. A word loads only with its context selected.
+    assign select = write_enable & (write_context == 4'(c));
+    assign data   = write_data & {40{select}};
+
     for (genvar w = 0; w < WORDS; w++) begin : gen_word
       logic        enable;
       logic        gated_clk;
       logic [39:0] word_q;
 
       // the gate is held open in reset, as for every gated register of the tile
-      assign enable = ~rst_n | (write_enable & (write_context == 4'(c)) & (write_word == 4'(w)));
+      assign enable = ~rst_n | (select & (write_word == 4'(w)));
 
       cfp_clock_gate u_gate (
         .clk         (clk_core),
@@ -40,7 +48,7 @@ module cfp_ctx_rf #(
       );
 
       always_ff @(posedge gated_clk) begin
-        word_q <= write_data;
+        word_q <= data;
       end
 
       assign word[c][w] = word_q;
