@@ -167,6 +167,16 @@ module cfp_tile_params (
 
   assign {forward_exponent, forward_mantissa} = scaled_q[6];
 
+  // The phase and constant data are held at 0 between writes, so the data pins of the strike and
+  // constant words stay still while the result buses move.
+  logic [23:0] phase_value;
+  logic [19:0] constant_value_0;
+  logic [19:0] constant_value_1;
+
+  assign phase_value      = phase_data & {24{phase_write}};
+  assign constant_value_0 = constant_data_0 & {20{constant_write_0}};
+  assign constant_value_1 = constant_data_1 & {20{constant_write_1}};
+
   // A strike's mantissa and exponent make way for its phase once its KLOG has read them. The rotator
   // reads a phase only after the last KLOG result, and the next start word only after the last rotation.
   logic [28:0] strike_q [16];
@@ -186,7 +196,7 @@ module cfp_tile_params (
     );
 
     always_ff @(posedge gated_clk) begin
-      value_q <= slice_start ? shadow_strike[s] : {5'd0, phase_data};
+      value_q <= slice_start ? shadow_strike[s] : {5'd0, phase_value};
     end
 
     assign strike_q[s]           = value_q;
@@ -213,7 +223,7 @@ module cfp_tile_params (
     );
 
     always_ff @(posedge gated_clk) begin
-      value_q <= write_0 ? constant_data_0 : constant_data_1;
+      value_q <= write_0 ? constant_value_0 : constant_value_1;
     end
 
     assign constant_value[k] = value_q;
