@@ -46,13 +46,13 @@ module cfp_cma #(
   localparam int DIAG   = 0;
 
   // operation stages: issue cycle t is stage 0, the result leaves stage 5
-  logic [5:1]           op_valid_q;
-  logic [TAG_WIDTH-1:0] op_tag_q [5:1];
-  logic [4:1]           op_fused_q;
-  logic [4:1]           op_wrap_q;
-  logic [3:1]           op_c_negate_q;
-  logic [4:0]           second_modifiers_q;
-  logic [4:0]           second_shift_q;
+  logic [5:1]                op_valid_q;
+  logic [5:1][TAG_WIDTH-1:0] op_tag_q;
+  logic [4:1]                op_fused_q;
+  logic [4:1]                op_wrap_q;
+  logic [3:1]                op_c_negate_q;
+  logic [4:0]                second_modifiers_q;
+  logic [4:0]                second_shift_q;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -116,14 +116,16 @@ module cma_read_miter (
     .im_q (mutant_im)
   );
 
-  // cfp_tile reads re_q and im_q only with out_valid: as write data of a context word
-  // (cma_to_word) and as constant_data_0 of a constant (constant_write_0)
+  // cfp_tile reads re_q, im_q and out_tag only with out_valid: as write data, context and word of a
+  // context word (cma_to_word) and as data and index of a constant (constant_write_0). cfp_seq
+  // acts on ahead_tag only with ahead_valid, because its word hits are masked by its context hits.
   logic control_equal;
 
-  assign control_equal = reference_ahead_valid == mutant_ahead_valid && reference_ahead_tag == mutant_ahead_tag
-                         && reference_out_valid == mutant_out_valid && reference_out_tag == mutant_out_tag;
+  assign control_equal = reference_ahead_valid == mutant_ahead_valid && reference_out_valid == mutant_out_valid
+                         && (!reference_ahead_valid || reference_ahead_tag == mutant_ahead_tag);
 
   assign bad = rst_n & ~(control_equal && (!reference_out_valid
-                                            || (reference_re == mutant_re && reference_im == mutant_im)));
+                                            || (reference_re == mutant_re && reference_im == mutant_im
+                                                && reference_out_tag == mutant_out_tag)));
 
 endmodule
