@@ -1485,10 +1485,11 @@ Multiply-add
 ------------
 
 An operation issued in cycle t moves down one stage a cycle, and the valid
-bits ``op_valid_q[k]`` (k = 1 to 5) and ``product_valid_q``, ``m1_valid_q``
-and ``m2_valid_q`` mark the stages that hold one. A fused operation takes
-product 2 in cycle t+1, so ``product_valid_q``, ``m1_valid_q`` and
-``m2_valid_q`` are each asserted for two cycles in a row. The sequencer never
+bits ``op_valid_q[k]`` (k = 1 to 5) mark the stages that hold one. The
+product pipeline has its own valid bits, ``product_valid_q`` for the operand
+registers and ``m1_valid_q`` for stage M1. A fused operation takes product 2
+in cycle t+1, so ``product_valid_q`` and ``m1_valid_q`` are each asserted
+for two cycles in a row. The sequencer never
 issues in the cycle after a fused issue, so ``in_valid`` and the second
 product's cycle (``op_valid_q[1] & op_fused_q[1]``) are never asserted
 together.
@@ -1503,15 +1504,14 @@ together.
    * - u_operand_gate
      - a_re_q, a_im_q, a_ri_q, b_re_q, b_im_q, modifiers_q, shift_re_q,
        shift_im_q, op_tag_q[1], op_fused_q[1], op_wrap_q[1],
-       op_c_negate_q[1], second_modifiers_q, second_shift_q,
-       product_second_q
+       op_c_negate_q[1], second_modifiers_q, second_shift_q
      - ``in_valid | (op_valid_q[1] & op_fused_q[1])``
    * - u_product_gate
-     - rr_q, ii_q, ri_q, ir_q, m1_shift_re_q, m1_shift_im_q, m1_second_q,
+     - rr_q, ii_q, ri_q, ir_q, m1_shift_re_q, m1_shift_im_q,
        op_tag_q[2], op_fused_q[2], op_wrap_q[2], op_c_negate_q[2]
      - ``product_valid_q``
    * - u_sum_gate
-     - sum_re_q, sum_im_q, m2_shift_re_q, m2_shift_im_q, m2_second_q,
+     - sum_re_q, sum_im_q, m2_shift_re_q, m2_shift_im_q,
        op_tag_q[3], op_fused_q[3], op_wrap_q[3], op_c_negate_q[3]
      - ``m1_valid_q``
    * - u_addend_gate
@@ -1520,15 +1520,18 @@ together.
    * - u_first_gate
      - first_re_q, first_im_q, op_tag_q[4], op_fused_q[4],
        op_wrap_q[4]
-     - ``m2_valid_q & ~m2_second_q``
+     - ``op_valid_q[3]``
    * - u_result_gate
      - re_q, im_q, op_tag_q[5]
      - ``op_valid_q[4]``
 
-``m2_valid_q & ~m2_second_q`` is asserted in exactly the cycles where
-``op_valid_q[3]`` is, because a first product reaches stage M2 three cycles
-after its issue, so the fourth stage of the operation fields loads with the
-first product's sum.
+An operation's first product is in stage M2 in the cycle where the operation
+is in stage 3, so ``op_valid_q[3]`` is asserted in exactly the cycles where
+the old enable ``m2_valid_q & ~m2_second_q`` was. With that enable the
+second-product flags ``product_second_q``, ``m1_second_q`` and
+``m2_second_q`` and the valid bit ``m2_valid_q`` have no reader left, and
+they are removed. ``op_fused_q`` and ``op_wrap_q`` end at stage 4, where they
+are last read. The operation tags are a packed array (``op_tag_q[5:1]``).
 
 Each stage's enable is asserted at every edge where the stage before it holds
 an operation, so every value is in place in the cycle it is read. The extra
@@ -1544,8 +1547,8 @@ constant writes and the register file's word enables. ``second_modifiers_q``
 and ``second_shift_q`` are read only at the edge after a fused issue, where
 they still hold that operation's fields.
 
-The eight valid bits (``op_valid_q``, ``product_valid_q``, ``m1_valid_q``,
-``m2_valid_q``) stay on the free-running clock, because they have a
+The seven valid bits (``op_valid_q``, ``product_valid_q``, ``m1_valid_q``)
+stay on the free-running clock, because they have a
 synchronous reset and must clear in the cycle after their stage empties.
 
 Node generator
@@ -1611,7 +1614,14 @@ The port registers ``word_q`` and ``data_q`` stay on the free-running clock.
 enabled by it would place a clock gate on an input port's path, with its
 clock pin well ahead of the mean arrival that the port budget counts from.
 The shadow words, the running slice, the strike words and the slice constants
-keep their gates. No register of the unit changes.
+keep their gates, and no register of the unit changes.
+
+The phase port and both constant ports are ANDed with their write strobes
+(``phase_write``, ``constant_write_0``, ``constant_write_1``) ahead of the
+strike and constant words, so the data pins of those words hold 0 between
+writes instead of following the CORDIC and multiply-add result buses. A word
+loads a port only while that port's strobe is asserted, so every write stores
+the same value as before.
 
 Strike accumulators
 -------------------
@@ -1637,9 +1647,11 @@ write select (``write_enable`` and ``write_context``), so the data pins of the
 other contexts hold 0 and do not toggle with the result buses in the cycles
 where no word of theirs is written. A word loads only when its gate is open,
 which requires its context's select, so every write stores the same value as
-before. In reset every gate is open and every word loads 0. No word has a
-reset value, and the sequencer reads none before its first write in the
-slice.
+before. The words have no reset. Their gates are open while ``rst_n`` is low,
+so a word loads whatever its masked write data holds then, and its contents
+are undefined until it is written. The sequencer reads no word before its
+first write in the slice.
+
 
 Sequencer
 ---------
@@ -1648,13 +1660,16 @@ Sequencer
 The sequencer's registers sit behind seventeen clock gates, and the tile's
 multiply-add operand registers behind one more. A gate's enable is high in
 every cycle in which a register behind it would load a value other than the
-one it holds, and in every cycle of reset. The gates therefore change neither
-the registers' contents nor the issue order, and no latency or cycle count
-depends on them. The enables are taken from registered state and from the
+one it holds, and in every cycle of reset. Apart from the word hits described
+below, the gates therefore change neither the registers' contents nor the
+issue order, and no latency or cycle count depends on them. The enables are taken from registered state and from the
 readiness of each candidate, not from the pick, because the pick's age priority
 and partner choice would leave too little of the cycle for a gate's enable. A
-candidate that is ready but not picked opens its gate for one cycle to no
-effect.
+candidate that is ready but not picked keeps its gates open in every cycle
+that it waits, and its registers reload their own values then. Readiness
+counts the prologue and KLOG candidates too, and lu_issue, fin_issue and
+d2s_issue are set only together with cordic_issue (LU, FIN) or cma_issue
+(D2S), because each is a pick of that unit.
 
 .. list-table::
    :header-rows: 1
