@@ -155,3 +155,101 @@ after a reset of both domains, slice_ready does not wait for the pair, and the
 same with a core reset that clears the core's pair. The cleared pair itself is
 never priced, because after a lone core reset the resent pair reaches the core
 before slice_ready can rise.
+
+Rows 16 to 24 come from a review of revision 1.2's clock gating (section Clock
+gating of the specification and the power targets), made by a reviewer who had
+no part in it and read only those sections and the requirements. Row 16's
+failing case rests on a fact that the reviewed text did not give, and the
+design already had it. The wording faults of rows 21 to 24 were fixed in the
+text alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 16
+     - If FIN could issue without a CORDIC issue, fin_issue would stay set
+       behind a closed issue gate once no candidate was ready, and the strike
+       queue would take the same node in every cycle.
+     - high, if the case existed
+     - None needed in the RTL: lu_issue and fin_issue are picks of the CORDIC
+       and d2s_issue a pick of the multiply-add, so cordic_issue or cma_issue
+       is set with each of them and opens the gate in the next cycle. The
+       specification now says so, and that readiness counts the prologue and
+       KLOG candidates.
+     - every tile and top run, in which a repeated FIN would add a node twice
+       to every price
+   * - 17
+     - Sixteen tiles at 15.68 mW and the top's own logic at 10.7 mW give
+       261.58 mW, above the top's 261.5 mW.
+     - low
+     - The targets stand as set. The tile's binding figure is its energy,
+       29.43 nJ (15.68 mW over the 1,877.4 ns run), and revision 1.2 lies far
+       below it, so the top's target is met with room.
+     - the power goals of both levels' sign-off
+   * - 18
+     - A gate's enable is timed at the gate's clock pin, ahead of the clock
+       tree below it, so an enable from the sequencer's readiness could fail
+       setup at SS.
+     - medium
+     - The enables use readiness, not the pick. The sign-off times every gate
+       enable at its own clock pin at every corner, and the routed tile meets
+       them.
+     - the slack item of the tile's sign-off
+   * - 19
+     - u_flight_gate is open in nearly every cycle of the workload, so it
+       saves nothing and costs a gate.
+     - low
+     - Measured: the flight gate is open in 79% and the issue gate in 56% of
+       the workload's cycles, so both still remove edges from 83 and 115
+       registers for one gate each. They stay.
+     - runs/power_breakdown_1_2.rst (gate duties)
+   * - 20
+     - The node generator's lane counters and flags, about 45 bits, stay on
+       the free-running clock though a lane works in a few cycles of forty.
+     - low
+     - Left ungated. At about 1.2 uW a clocked register, they cost about
+       0.05 mW, less than their share of a gate and its enable logic repays
+       in this revision.
+     - runs/power_breakdown_1_2.rst (ungated registers)
+   * - 21
+     - The register file's text said that every word loads 0 in reset and
+       that no word has a reset value.
+     - clarity
+     - Reworded: the words have no reset, load whatever the masked write data
+       holds while their gates are open in reset, and are undefined until
+       written.
+     - make four-state-tile
+   * - 22
+     - The sequencer's text said that its gates change no register's contents,
+       then named two that change, and that a waiting candidate opens its
+       gates for one cycle.
+     - clarity
+     - Reworded: the word hits are the stated exception, and a waiting
+       candidate keeps its gates open in every cycle that it waits.
+     - text only
+   * - 23
+     - The enables were said to be registered valid bits with at most a few
+       more bits, while the capture gate takes the sequencer's issue and the
+       queue gate ORs four events, and r, start and fin_valid were undefined
+       in the rotator's text.
+     - clarity
+     - Reworded: the enables are registered valid bits or shallow logic on
+       registered bits, with the sequencer's readiness as the one exception,
+       and the sign-off times each one. The rotator's events are named with
+       their signals.
+     - text only
+   * - 24
+     - The enables were written with rst_n while the tile's gates are driven
+       from its reset register, and two gates share the name u_product_gate.
+     - clarity
+     - The text names reset_n_q as the source of every unit's rst_n. The two
+       gates differ by their unit (u_cma.u_product_gate,
+       u_node_gen.u_product_gate), and no script finds a gate by its
+       instance name alone.
+     - text only
