@@ -208,7 +208,7 @@ text alone.
      - Measured: the flight gate is open in 79% and the issue gate in 56% of
        the workload's cycles, so both still remove edges from 83 and 115
        registers for one gate each. They stay.
-     - runs/power_breakdown_1_2.rst (gate duties)
+     - the record Power of the tile by unit, revision 1.2 (gate duties)
    * - 20
      - The node generator's lane counters and flags, about 45 bits, stay on
        the free-running clock though a lane works in a few cycles of forty.
@@ -216,7 +216,8 @@ text alone.
      - Left ungated. At about 1.2 uW a clocked register, they cost about
        0.05 mW, less than their share of a gate and its enable logic repays
        in this revision.
-     - runs/power_breakdown_1_2.rst (ungated registers)
+     - the record Power of the tile by unit, revision 1.2 (register
+       clock edges)
    * - 21
      - The register file's text said that every word loads 0 in reset and
        that no word has a reset value.

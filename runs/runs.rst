@@ -431,6 +431,7 @@ Records:
 * ``handoff_scan_out.rst``: the tile model's arc at scan_out[0] against the sign-off, and the hand-off check's fix.
 * ``release_1_1.rst``: the one ``make signoff`` of release 1.1, which built T16 and P22 again.
 * ``power_breakdown_1_1.rst``: the tile's power by unit and class on T16's layout, built again at 8bd8024.
+* ``power_breakdown_1_2.rst``: the tile's power by unit and class on revision 1.2's layout, against release 1.1's.
 
 T15 and P18 were built again at commit 558f5c7, whose RTL change is a
 simulator directive: both synthesized netlists are byte-identical to those

@@ -1,16 +1,16 @@
 name,figure,value
-cfp_tile,cell_area_um2,11595.2
+cfp_tile,cell_area_um2,11682
 cfp_tile,core_area_um2,18963.1
 cfp_tile,die_area_um2,19575
 cfp_tile,excepted_endpoints,0
 cfp_tile,exceptions,2
-cfp_tile,hold_slack_ns,0.002731
+cfp_tile,hold_slack_ns,0.007985
 cfp_tile,period_ns,0.9375
-cfp_tile,power_mw,17.4197
-cfp_tile,setup_slack_ns,0.024486
-cfp_tile,synth_cells,59778
-cfp_tile,timed_endpoints,63436
-cfp_tile,wire_length_um,412659
+cfp_tile,power_mw,11.1416
+cfp_tile,setup_slack_ns,0.026672
+cfp_tile,synth_cells,60144
+cfp_tile,timed_endpoints,63508
+cfp_tile,wire_length_um,426043
 cfp_top,bench_slice_cycles,673
 cfp_top,bench_slice_interval_cycles,646
 cfp_top,cell_area_um2,7003.26
