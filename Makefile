@@ -226,16 +226,19 @@ HANDOFF_TOP_GDS = --block cfp_tile --count 16
 
 .PHONY: handoff-check handoff-check-tile handoff-check-top handoff-check-bad
 
+# The views are held to the whole sign-off run of the same layout, whose report names the DEF's hash.
+handoff_run = build/signoff/$(1)/report.json
+
 # $(call handoff_check,level,LEFs beside the kit's,SS libraries beside the kit's,port clocks,GDS blocks)
 define handoff_check
 	mkdir -p $(HANDOFF_CHECK_OUT)
 	rm -f $(HANDOFF_CHECK_OUT)/$(1)_*
-	$(PYTHON) scripts/handoff_expect.py --config signoff/$(1).toml --run runs/signoff_$(1).json $(4) \
-	  --out $(HANDOFF_CHECK_OUT)/$(1)_expect.tcl
+	$(PYTHON) scripts/handoff_expect.py --config signoff/$(1).toml --run $(call handoff_run,$(1)) $(4) \
+	  --layout build/$(1)/final.def --out $(HANDOFF_CHECK_OUT)/$(1)_expect.tcl
 	@status=0; \
 	export HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_CHECK_VIEWS) HANDOFF_EXPECT=$(HANDOFF_CHECK_OUT)/$(1)_expect.tcl \
 	  HANDOFF_PORTS=$(HANDOFF_CHECK_OUT)/$(1)_ports.txt HANDOFF_DERATE=0.05 HANDOFF_OPTIMISM_PS=30 HANDOFF_PESSIMISM_PS=70; \
-	$(PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_CHECK_VIEWS)/$(1).gds --top $(1) --run runs/signoff_$(1).json $(5) \
+	$(PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_CHECK_VIEWS)/$(1).gds --top $(1) --run $(call handoff_run,$(1)) $(5) \
 	  --report $(HANDOFF_CHECK_OUT)/$(1)_gds.rpt > $(HANDOFF_CHECK_OUT)/$(1)_gds.log 2>&1 || status=1; \
 	HANDOFF_PART=abstract HANDOFF_LEFS="$(ASAP7_LEFS) $(2)" HANDOFF_DEF=build/$(1)/final.def \
 	  HANDOFF_REPORT=$(HANDOFF_CHECK_OUT)/$(1)_abstract.rpt \

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import hashlib
 import json
 import re
 import sys
@@ -58,11 +59,19 @@ def main():
     parser.add_argument("--port-clock", action="append", default=[], help="PATTERN=CLOCK")
     parser.add_argument("--exclude", action="append", default=[], help="ports timed by no budget")
     parser.add_argument("--corner", default="SS")
+    parser.add_argument("--layout", help="the DEF handed off, which must be the one the sign-off run read")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     config = load_config(args.config)
+    if not Path(args.run).is_file():
+        sys.exit(f"no sign-off report {args.run}: the hand-off check needs the whole sign-off run of the layout")
     report = json.loads(Path(args.run).read_text())
+    if args.layout:
+        judged = report.get("inputs", {}).get(args.layout)
+        handed = hashlib.sha256(Path(args.layout).read_bytes()).hexdigest()
+        if judged != handed:
+            sys.exit(f"{args.run} judged another layout than {args.layout} ({str(judged)[:8]} against {handed[:8]})")
     figures = report["figures"]
     if report.get("verdict") != "PASS":
         print(f"note: {args.run} has verdict {report.get('verdict')}")
