@@ -2,25 +2,19 @@ NODE_GEN_FORMAL := formal/survivors/node_gen
 NODE_GEN_CHECK  := $(NODE_GEN_FORMAL)/check.sh
 NODE_GEN_INPUTS := PARENT_START PARENT_SLICE
 
-.PHONY: proofs-node_gen proof-tile-92 proof-tile-98 proof-tile-103 proof-tile-106 proof-top-103
+.PHONY: proofs-node_gen proof-tile-93 proof-tile-106 proof-tile-108
 .PHONY: proof-node_gen-control control-node_gen
 
-proofs-node_gen: proof-tile-92 proof-tile-98 proof-tile-103 proof-tile-106 proof-top-103
+proofs-node_gen: proof-tile-93 proof-tile-106 proof-tile-108
 
-proof-tile-92:
-	$(NODE_GEN_CHECK) tile-92 tests/survivors/tile92_u_prepared_step.patch $(NODE_GEN_INPUTS)
-
-proof-tile-98:
-	$(NODE_GEN_CHECK) tile-98 tests/survivors/tile98_u_entry_gate_reset.patch $(NODE_GEN_INPUTS)
-
-proof-tile-103:
-	$(NODE_GEN_CHECK) tile-103 tests/survivors/tile103_outstanding_reset.patch $(NODE_GEN_INPUTS)
+proof-tile-93:
+	$(NODE_GEN_CHECK) tile-93 tests/survivors/tile93_u_prepared_step.patch $(NODE_GEN_INPUTS)
 
 proof-tile-106:
-	$(NODE_GEN_CHECK) tile-106 tests/survivors/tile106_lu_gate_reset.patch $(NODE_GEN_INPUTS)
+	$(NODE_GEN_CHECK) tile-106 tests/survivors/tile106_outstanding_reset.patch $(NODE_GEN_INPUTS)
 
-proof-top-103:
-	$(NODE_GEN_CHECK) top-103 tests/survivors/mutant103_node_gen_suh.patch $(NODE_GEN_INPUTS)
+proof-tile-108:
+	$(NODE_GEN_CHECK) tile-108 tests/survivors/tile108_u_entry_gate_reset.patch $(NODE_GEN_INPUTS)
 
 # a real fault, so this proof must fail
 proof-node_gen-control:

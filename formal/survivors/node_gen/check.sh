@@ -44,7 +44,7 @@ if [ "${ENGINE:-dprove}" = sby ]; then
   status=0
   timeout "$limit_s" sby -f -d "$out/sby" "$here/$name.sby" > "$out/sby.log" 2>&1 || status=$?
   echo "$name: $(( $(date +%s) - start )) s, sby exit $status" | tee -a "$out/sby.log"
-  grep -E "Assert failed|BMC failed|Status|VCD" "$out/sby.log" | sed 's/.*engine_[0-9]*[^:]*: //' | tail -6
+  grep -E "Assert failed|BMC failed|Status|VCD" "$out/sby.log" | sed 's/.*engine_[0-9]*[^:]*: //' | tail -6 || true
   case $status in
     0) exit 0 ;;
     2) exit 1 ;;
