@@ -21,3 +21,26 @@ module formal_reset #(
   assign rst_n       = count_q == 6'(CYCLES + 1);
 
 endmodule
+
+module formal_quiet (
+  input  logic clk,
+  input  logic start_cycle,
+  input  logic rst_n,
+  input  logic signal,
+  output logic quiet
+);
+
+  // quiet falls for good once signal is seen high in a reset cycle after the first reset edge
+  logic reset_seen_q = 1'b0;
+  logic quiet_q      = 1'b1;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= ~rst_n & ~start_cycle;
+    if (reset_seen_q && !rst_n && signal) begin
+      quiet_q <= 1'b0;
+    end
+  end
+
+  assign quiet = quiet_q;
+
+endmodule

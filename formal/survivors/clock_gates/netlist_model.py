@@ -100,15 +100,24 @@ def rotator_lemmas(prefix):
     return rows
 
 
+# the issue front and the current node, each compared while the valid bit of its reader is 1
+FRONT_LEMMAS = [
+    ("busy_q", ["strike_q", "first_node_q", "last_node_q", "node_uf_q", "node_x0_q", "node_theta_q"]),
+    ("issue_valid_q", ["issue_kt_q", "issue_side_q", "node_uf_q", "node_x0_q", "node_theta_q"]),
+    ("product_valid_q", ["product_sum_q", "product_carry_q", "product_x0_q", "product_theta_q", "product_side_q"]),
+]
+
 LEMMAS = {
     "rotator": rotator_lemmas(""),
+    "rotator_front": FRONT_LEMMAS + rotator_lemmas(""),
     "strike_path": rotator_lemmas("u_strike_rot.")
     + [(None, [f"u_strike_acc.gen_strike[{s}].sum_q" for s in range(16)])],
 }
 
 
-def add_lemmas(rows, flops, new_wires, new_cells, next_port, report):
-    """Adds the output lemma_bad: 1 when a listed flop differs between the copies while its valid flop is 1."""
+def add_lemmas(rows, flops, new_wires, new_cells, next_port, report, quiet):
+    """Adds the output lemma_bad: 1 when a listed flop differs between the copies while its valid flop is 1,
+    and while the harness's input assumption (its wire quiet) holds, where it has one."""
     q_names = {flop["connections"]["\\Q"] for flop in flops}
     terms = []
 
@@ -145,7 +154,15 @@ def add_lemmas(rows, flops, new_wires, new_cells, next_port, report):
     new_cells.append({"type": "$and", "name": "\\formal_lemma_out", "attributes": [],
                       "parameters": ["parameter \\A_SIGNED 0", "parameter \\A_WIDTH 1", "parameter \\B_SIGNED 0",
                                      "parameter \\B_WIDTH 1", "parameter \\Y_WIDTH 1"],
-                      "connections": {"\\A": any_term, "\\B": "\\formal_not_start", "\\Y": "\\lemma_bad"}})
+                      "connections": {"\\A": any_term, "\\B": "\\formal_lemma_check", "\\Y": "\\lemma_bad"}})
+    check = "\\formal_not_start"
+    if quiet:
+        check = binary("$and", "\\formal_not_start", "\\quiet", 1, 1)
+        report.append("lemma terms checked while quiet is 1")
+    new_wires.append("  wire \\formal_lemma_check")
+    new_cells.append({"type": "$pos", "name": "\\formal_lemma_check_cell", "attributes": [],
+                      "parameters": ["parameter \\A_SIGNED 0", "parameter \\A_WIDTH 1", "parameter \\Y_WIDTH 1"],
+                      "connections": {"\\A": check, "\\Y": "\\formal_lemma_check"}})
     new_wires.append("  wire \\formal_not_start")
     new_cells.append({"type": "$not", "name": "\\formal_not_start_cell", "attributes": [],
                       "parameters": ["parameter \\A_SIGNED 0", "parameter \\A_WIDTH 1", "parameter \\Y_WIDTH 1"],
@@ -255,7 +272,7 @@ def main():
     unpaired = []
     for flop in flops:
         q = flop["connections"]["\\Q"]
-        if q.startswith("\\u_reset.") or q.startswith("$") and "u_reset." in q:
+        if any(q.startswith(f"\\{unit}.") or q.startswith("$") and f"{unit}." in q for unit in ("u_reset", "u_quiet")):
             continue
         if "\\reference." in q and "\\mutant." not in q:
             partner = by_q.get(q.replace("\\reference.", "\\mutant."))
@@ -288,7 +305,8 @@ def main():
 
     # lemmas read the flops' outputs, so they are added after every D input has been rewired
     if args.lemmas:
-        add_lemmas(LEMMAS[args.lemmas], flops, new_wires, new_cells, next_port, report)
+        quiet = any(re.fullmatch(r"  wire (width \d+ )?\\quiet", line) for line in other)
+        add_lemmas(LEMMAS[args.lemmas], flops, new_wires, new_cells, next_port, report, quiet)
 
     body = [modules[top][0]]
     body.extend(line for line in other if line.startswith("  attribute ") or line.startswith("  wire "))
