@@ -15,17 +15,14 @@ expose=""
 case $context in
   seq-bare)     top=cfp_seq          unit=         module=                cut=""                                          reset=24 compare=24 ;;
   seq-tile)     top=cfp_tile         unit=u_seq    module=cfp_seq         cut=""                                          reset=24 compare=25 ;;
-  seq-strong)   top=cfp_seq          unit=         module=                cut=""                                          reset=24 compare=24
-                expose="constant_now cma_context_hit_q cma_word_hit_q cordic_context_hit_q cordic_word_hit_q
-                        plus_1_address_q plus_2_address_q plus_2_late_address_q entry_q write_q port_1_q fused_q
-                        plus_1_valid_q plus_2_valid_q plus_2_late_valid_q prologue_active_q prologue_index_q
-                        constant_ready_q initial_done_q next_node_q active_q pc_q pending_q older_q" ;;
   params-bare)  top=cfp_tile_params  unit=         module=                cut=""                                          reset=24 compare=24 ;;
   params-tile)  top=cfp_tile         unit=u_params module=cfp_tile_params cut="constant_data_0 constant_data_1 phase_data" reset=24 compare=25 ;;
   seq-lemma)    top=cfp_tile         unit=u_seq    module=cfp_seq         cut=""                                          reset=24 compare=25
                 expose="rst_n slice_start cma_ahead_valid cordic_ahead_valid" ;;
   params-lemma) top=cfp_tile         unit=u_params module=cfp_tile_params cut="constant_data_0 constant_data_1 phase_data" reset=24 compare=25
                 expose="rst_n constant_write_1 constant_index_1" ;;
+  rotator-lemma) top=cfp_tile     unit=u_strike_rot module=cfp_strike_rot cut=""                           reset=24 compare=25
+                expose="rst_n fin_valid" ;;
   *) echo "unknown context $context"; exit 2 ;;
 esac
 
@@ -39,13 +36,23 @@ prepare() {
     timeout 1200 yosys -q -l "$folder/$copy.log" -c "$here/prepare.tcl" > /dev/null
 }
 
-# unmutated copy, shared by every check in the same context
+# unmutated copy, shared by every check in the same context; GOLD_PATCH gives a lemma's control a faulty copy
 gold=$out/gold-$context
 sources="rtl $here/prepare.tcl $here/gate_to_enable.py $here/cfp_clock_gate.sv"
+if [ -n "${GOLD_PATCH:-}" ]; then
+  gold=$gold-$(basename "$GOLD_PATCH" .patch)
+  sources="$sources $GOLD_PATCH"
+fi
 if [ ! -f "$gold/gold.json" ] || [ -n "$(find $sources -newer "$gold/gold.json")" ]; then
   rm -rf "$gold"
   mkdir -p "$gold"
-  prepare "$PWD/rtl" gold "$gold"
+  if [ -n "${GOLD_PATCH:-}" ]; then
+    cp -r rtl "$gold/rtl"
+    patch --batch --forward --no-backup-if-mismatch -p1 -d "$gold" < "$GOLD_PATCH" > "$gold/patch.log"
+    prepare "$gold/rtl" gold "$gold"
+  else
+    prepare "$PWD/rtl" gold "$gold"
+  fi
 fi
 
 # mutated copy, kept while its sources, patch and settings are unchanged
@@ -110,7 +117,7 @@ if [ "$task" = dprove ]; then
   verdict=none
   if grep -q 'Networks are equivalent' "$folder/$task.log"; then
     verdict=PASS
-  elif grep -q 'NOT EQUIVALENT' "$folder/$task.log"; then
+  elif grep -qi 'networks are not equivalent' "$folder/$task.log"; then
     verdict=FAIL
   fi
 else
