@@ -134,15 +134,6 @@ record-tile: final-tile
 
 record-top: final-top
 	$(SIGNOFF) run signoff/cfp_top.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.record
-	$(MAKE) --no-print-directory own-logic-power-top OWN_LOGIC_REPORT=build/signoff/cfp_top.record/report.json
-
-# the top's own logic, power_mw less the tiles' macro_power_mw, against revision 1.2's target
-OWN_LOGIC_REPORT ?= build/signoff/cfp_top/report.json
-OWN_LOGIC_MAX_MW = 10.7
-
-.PHONY: own-logic-power-top
-own-logic-power-top:
-	$(PYTHON) scripts/own_logic_power.py $(OWN_LOGIC_REPORT) --max-mw $(OWN_LOGIC_MAX_MW)
 
 signoff-tile: final-tile
 	$(SIGNOFF) run signoff/cfp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -152,7 +143,7 @@ signoff-top: signoff-tile final-top
 
 ROUTED_TILE_NETLIST = $(TILE_RESULTS)/6_final.v
 OWN_CHECKS = scan-shift-tile scan-shift-top four-state flat-timing-tile flat-timing \
-  layout-targets-tile layout-targets-top reset-assertion-top own-logic-power-top
+  layout-targets-tile layout-targets-top reset-assertion-top
 
 own-checks: final-top
 	@failed=""; \

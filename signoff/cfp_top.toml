@@ -122,13 +122,6 @@ module = "cfp_tile"
 text = ["if (cordic_scaled) begin"]
 reason = "cordic_op holds only codes that the sequencer issues to the CORDIC (LU, LD2, TDV, DS, E, LQ, G, FIN, the prologue operations 18 to 23 and 26, and KLOG), or 0 when nothing issues. Every one of these that reaches the default arm is a scaled logarithm (18 to 23)"
 
-# the own-logic power check against a target far below the top's own logic
-[[fault]]
-name = "own_logic_power_target"
-build = "sed -i 's/^OWN_LOGIC_MAX_MW = 10.7$/OWN_LOGIC_MAX_MW = 1.0/' Makefile && grep -q '^OWN_LOGIC_MAX_MW = 1.0$' Makefile"
-command = "make --no-print-directory own-logic-power-top OWN_LOGIC_REPORT=runs/signoff_cfp_top.json"
-says = "own logic power: FAIL"
-
 # design review rows 12 to 15, each fix undone
 [[fault]]
 patch = "tests/faults/review_row12_admission.patch"
@@ -163,8 +156,13 @@ says = "reset assertion: FAIL (2 failed)"
 release = true
 needs = ["build/cfp_top/orfs/results/asap7/cfp_top/base/6_final.odb", "build/cfp_top/orfs/results/asap7/cfp_top/base/6_final.spef"]
 
-# power target of revision 1.2 (Specification, Power): release 1.1 drew 289.4 mW. The top's own logic,
-# power_mw less macro_power_mw, stays at most 10.7 mW; no single figure carries it, so make record-top checks it.
+# power targets of revision 1.2 (Specification, Power): release 1.1 drew 289.4 mW, 10.66 mW of it in the
+# top's own logic
 [[goal]]
 figure = "power_mw"
 max = 261.5
+
+[[goal]]
+figure = "own_logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 10.7
