@@ -442,6 +442,15 @@ and P22 in ``closing.rst``. The whole sign-off runs of T16 and P22 in the releas
 release bars, are in ``signoff_cfp_tile.txt`` and ``signoff_cfp_top.txt``,
 with their reports in ``signoff_cfp_tile.json`` and ``signoff_cfp_top.json``.
 
+T18 and P23 are revision 1.2's layouts, built at commit 0e82d89 with the
+gated RTL and the tile's core frozen at T16's size. T18's whole sign-off run
+with the release bars passed every item but record, whose figures were then
+recorded: setup +26.7 ps, hold +8.0 ps, 11.14 mW and 20.92 nJ in the
+workload. P23, on T18's views, recorded setup +28.5 ps, hold +10.1 ps and
+188.5 mW (10.23 mW of its own), and passed every other item that was run on
+it but gatesim (``README.rst``, Open). Their pictures are
+``tile_routed_1_2.png`` and ``top_routed_1_2.png``.
+
 Pictures: ``tile_placed.png`` (T16) and ``top_placed.png`` (P22, placed as P19), cells
 coloured by unit; ``tile_routed.png`` (T16, M3 to M6) and ``top_routed.png``
 (P22, M4 to M7), the metal of the GDS. The guided placements of T17 and P20 are ``tile_placed_guided.png`` and ``top_placed_guided.png``.
