@@ -449,7 +449,8 @@ recorded: setup +26.7 ps, hold +8.0 ps, 11.14 mW and 20.92 nJ in the
 workload. P23, on T18's views, recorded setup +28.5 ps, hold +10.1 ps and
 188.5 mW (10.23 mW of its own). Of the other items run on it in partial
 runs, all passed but gatesim (``README.rst``, Open) and levels, which read
-T18's whole run from before its figures were recorded. Its drc did not finish. Their pictures are
+T18's whole run from before its figures were recorded. Its drc passed (6,127 s
+at 8 jobs). Their pictures are
 ``tile_routed_1_2.png`` and ``top_routed_1_2.png``.
 
 Pictures: ``tile_placed.png`` (T16) and ``top_placed.png`` (P22, placed as P19), cells
