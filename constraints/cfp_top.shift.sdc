@@ -47,16 +47,17 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # differ by most of a core cycle, so a crossing timed as one clock's path would miss hold that the
 # synchronizers make harmless.
 
-# Request, acknowledge and status levels of the configuration handshake. A core cycle keeps the
-# synchronizer's settling time as analysed.
+# Requests, acknowledges and status levels of the configuration handshake's two channels. A core cycle
+# keeps the synchronizer's settling time as analysed.
 set_max_delay 937.5 -ignore_clock_latency -from [get_cells u_cfg_cdc.request_q*] -to [get_cells u_cfg_cdc.u_request_sync.sync_q1*]
 set_false_path -hold -from [get_cells u_cfg_cdc.request_q*] -to [get_cells u_cfg_cdc.u_request_sync.sync_q1*]
 # the acknowledge, the core's valid flag and busy share one synchronizer in clk_fabric
 set_max_delay 937.5 -ignore_clock_latency -from [get_cells {u_cfg_cdc.ack_q* u_cfg_cdc.config_valid_q* u_slice_ctrl.busy_q*}] -to [get_cells u_cfg_cdc.u_status_sync.sync_q1*]
 set_false_path -hold -from [get_cells {u_cfg_cdc.ack_q* u_cfg_cdc.config_valid_q* u_slice_ctrl.busy_q*}] -to [get_cells u_cfg_cdc.u_status_sync.sync_q1*]
 
-# The grid pair is held from one fabric cycle before the request until the acknowledge has fallen, and
-# the core loads it on the synchronized request. A core cycle of bound leaves that fabric cycle spare.
+# The grid pair changes only as a request starts, a fabric cycle ahead of it, and only while the core
+# holds no request that it could still load. The core loads it on a synchronized request. A core cycle of
+# bound leaves that fabric cycle spare.
 set_max_delay 937.5 -ignore_clock_latency -from [get_cells {u_cfg_cdc.held_n_q* u_cfg_cdc.held_u_q*}] -to [get_cells {u_cfg_cdc.grid_n_q* u_cfg_cdc.trunc_u_q*}]
 set_false_path -hold -from [get_cells {u_cfg_cdc.held_n_q* u_cfg_cdc.held_u_q*}] -to [get_cells {u_cfg_cdc.grid_n_q* u_cfg_cdc.trunc_u_q*}]
 
@@ -71,8 +72,9 @@ set_false_path -hold -from [get_cells u_cfg_cdc.error_hold_q*] -to [get_cells u_
 set_max_delay 937.5 -ignore_clock_latency -from [get_cells u_cfg_cdc.error_ack_q*] -to [get_cells u_cfg_cdc.u_error_ack_sync.sync_q1*]
 set_false_path -hold -from [get_cells u_cfg_cdc.error_ack_q*] -to [get_cells u_cfg_cdc.u_error_ack_sync.sync_q1*]
 
-# The slice and price counters cross in Gray code and change at most once a core cycle. Their skew must
-# stay under a core cycle, or the fabric could sample two changed bits.
+# The slice and price counters cross in Gray code, and each word changes in at most one bit a core cycle,
+# through a core reset too. Their skew must stay under a core cycle, or the fabric could sample two
+# changed bits.
 set_max_delay 937.5 -ignore_clock_latency -from [get_cells {u_cfg_cdc.slice_gray_q* u_cfg_cdc.price_gray_q*}] -to [get_cells u_cfg_cdc.u_count_sync.sync_q1*]
 set_false_path -hold -from [get_cells {u_cfg_cdc.slice_gray_q* u_cfg_cdc.price_gray_q*}] -to [get_cells u_cfg_cdc.u_count_sync.sync_q1*]
 

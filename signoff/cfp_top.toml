@@ -64,6 +64,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 scheme = "synchroniser"
 from = [
   "u_cfg_cdc.request_q*",
+  "u_fabric_reset_sync.sync_q2",
   "u_cfg_cdc.ack_q*",
   "u_cfg_cdc.config_valid_q*",
   "u_slice_ctrl.busy_q*",
@@ -72,12 +73,12 @@ from = [
   "u_cfg_cdc.slice_gray_q*",
   "u_cfg_cdc.price_gray_q*",
 ]
-reason = "request and acknowledge of the two four-phase handshakes, status levels, and counters in Gray code that change by at most one bit a core cycle"
+reason = "requests and acknowledges of the four-phase handshakes (two channels for the grid pair, one for the error flags), the fabric's reset level, status levels, and counters in Gray code whose words change in at most one bit a core cycle, a core reset included"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.held_n_q*", "u_cfg_cdc.held_u_q*"]
-reason = "the grid pair is held from one fabric cycle before the request until the acknowledge has fallen, and the core loads it on the synchronized request"
+reason = "the grid pair changes only as a request starts, one fabric cycle ahead of it, and only while the core holds no request that it could still load. The core loads it on a synchronized request that it has not acknowledged, out of its own reset and with the fabric out of reset. A fabric reset drops the requests but keeps the pair, and no request starts before that reset ends, at least 24 core cycles later."
 
 [[crossing]]
 scheme = "qualified"
