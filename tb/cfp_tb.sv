@@ -1558,8 +1558,11 @@ module cfp_tb;
     if (prices_in_fabric_reset == 0)
       fail("no price was taken while rst_fabric_n was asserted");
 
-    // test_mode: the fabric reset reaches the slave without the synchronizer's two edges
+    // test_mode: the fabric reset reaches the slave without the synchronizer's two edges. The release
+    // above sets fabric_recovering in the same time step, so wait for a fabric edge before waiting for
+    // it to clear.
     bus_idle();
+    @(posedge clk_fabric);
     wait (!fabric_recovering);
     test_mode = 1'b1;
     reset_fabric("test_mode");
