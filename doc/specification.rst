@@ -102,7 +102,7 @@ Configuration range
 N is 16 to 256 in steps of 16. U is held with 16 fraction bits and must lie in
 0 < U < 64. The parameters must satisfy every condition of the table below.
 The first seven rows keep the inputs and slice constants inside their formats.
-The last four hold the node words inside their formats with enough precision
+The last five hold the node words inside their formats with enough precision
 for the accuracy bound (section Accuracy).
 
 .. list-table::
@@ -139,6 +139,9 @@ for the accuracy bound (section Accuracy).
    * - β = σ·sqrt(1 − ρ²)
      - at least 1/16
      - D2S precision
+   * - a and β
+     - a below 2, or β at least 0.3
+     - D2S precision times 2a
    * - v0
      - at most 16β²
      - G saturation
@@ -150,14 +153,15 @@ D2S holds :math:`d^2/4^s` in W, where :math:`s` is the node scale
 (section Operation lists). Its modulus is largest at the nodes just below
 u = 1, where it approaches the expression in the table, so that expression
 must stay below 128. Its real part is at least :math:`\beta^2/4` at every node,
-so β ≥ 1/16 keeps it at or above four least significant bits. G holds
+so β ≥ 1/16 keeps it at or above four least significant bits. 𝒞 multiplies
+ln d by 2a, so a large a needs a larger β. G holds
 :math:`v_0 (u^2 + 1/4)\,2^s/|q|^2` and approaches
 :math:`v_0 2^s/(4\beta^2)` at high nodes. Saturation there is harmless while
 :math:`e^{\operatorname{Re} L}` is negligible, and v0 ≤ 16β² keeps it away
 from the nodes that carry the integral. XMD holds
 :math:`(\xi - d)/2^s`, a difference of two close words at the low nodes when
 κ is large, and PHW multiplies it by aτ. The error of
-:math:`\operatorname{Re} L` therefore grows with κaτ. The last three limits
+:math:`\operatorname{Re} L` therefore grows with κaτ. The last four limits
 were set with the accuracy check.
 
 Given a < 8 and τ < 8, aτ is below 64, so the KT2 limit is never reached.
@@ -1775,42 +1779,51 @@ The table below is the output of ``python3 model/check_accuracy.py``. Each
 named case is priced on nine grids (N of 16, 64 and 256 with U of 4, 24 and
 63.984375) with 16 strikes from F·e^−1.5 to F·e^1.5, except the case of
 extreme strikes, which spans 10⁻³⁰ to 3·10³⁸ at F = 100. The random row
-draws 120 slices over the whole range with random N and U. "error" is the
-largest normalized error of a case and N and U give the grid where it
-occurred. "grid error" is the smallest error, over the case's grids, of the
-same-grid reference against a converged reference, for comparison. The script
-exits with an error when any error exceeds the bound.
+draws 120 slices over the whole range with random N and U, and the edge row
+draws 120 with a small κ and a or β just inside the row that couples them.
+"error" is the largest normalized error of a case and N and U give the grid
+where it occurred. "grid error" is the smallest error, over the case's grids,
+of the same-grid reference against a converged reference, for comparison. The
+last two rows are slices that meet every other row of the range table and
+break the coupling of a and β. They are priced on the grids shown and must
+exceed the bound. The script exits with an error when an error inside the
+range exceeds the bound or a slice outside it does not.
 
 .. code-block:: text
 
-   ==================== ====== =========== ==== ========= ==========
-   case                 slices       error    N         U grid error
-   ==================== ====== =========== ==== ========= ==========
-   typical                   9    4.12e-04  256 63.984375    9.0e-06
-   short maturity            9    4.88e-04  256  4.000000    1.6e-04
-   long maturity             9    5.44e-04  256 63.984375    2.9e-10
-   fast reversion            9    6.43e-04   16 24.000000    3.4e-06
-   high vol of vol           9    6.93e-04  256 63.984375    2.4e-05
-   highest vol of vol        9    7.45e-04   64 63.984375    9.0e-06
-   low vol of vol            9    1.46e-03   64 63.984375    5.9e-06
-   a near 8                  9    6.07e-03   64 63.984375    1.7e-12
-   kappa a tau at 40         9    6.50e-03   64  4.000000    7.5e-15
-   rho -0.99                 9    4.47e-04   64 63.984375    2.5e-05
-   rho +0.99                 9    4.28e-04  256 63.984375    2.4e-05
-   high variance             9    3.45e-04   64 63.984375    7.2e-15
-   low variance              9    3.90e-04  256  4.000000    2.4e-04
-   large forward             9    4.50e-04   64 63.984375    9.0e-06
-   small forward             9    4.12e-04  256 63.984375    9.0e-06
-   extreme strikes           9    4.72e-04  256 24.000000    3.3e-02
-   random, seed 1          120    4.68e-03  144 44.453125          -
-   ==================== ====== =========== ==== ========= ==========
-   largest error 6.50e-03 is within the bound 2.0e-02
+   ============================ ====== =========== ==== ========= ==========
+   case                         slices       error    N         U grid error
+   ============================ ====== =========== ==== ========= ==========
+   typical                           9    4.12e-04  256 63.984375    9.0e-06
+   short maturity                    9    4.88e-04  256  4.000000    1.6e-04
+   long maturity                     9    5.44e-04  256 63.984375    2.9e-10
+   fast reversion                    9    6.43e-04   16 24.000000    3.4e-06
+   high vol of vol                   9    6.93e-04  256 63.984375    2.4e-05
+   highest vol of vol                9    7.45e-04   64 63.984375    9.0e-06
+   low vol of vol                    9    1.06e-03   64 63.984375    8.2e-06
+   a near 8                          9    4.18e-03   64 63.984375    6.7e-15
+   kappa a tau at 40                 9    7.05e-03   64 24.000000    6.5e-15
+   a near 2, beta 1/16               9    4.83e-03   64 24.000000    9.0e-06
+   a near 8, beta 0.3                9    9.41e-03   16 24.000000    1.1e-06
+   rho -0.99                         9    4.47e-04   64 63.984375    2.5e-05
+   rho +0.99                         9    4.28e-04  256 63.984375    2.4e-05
+   high variance                     9    3.45e-04   64 63.984375    7.2e-15
+   low variance                      9    3.90e-04  256  4.000000    2.4e-04
+   large forward                     9    4.50e-04   64 63.984375    9.0e-06
+   small forward                     9    4.12e-04  256 63.984375    9.0e-06
+   extreme strikes                   9    4.72e-04  256 24.000000    3.3e-02
+   random, seed 1                  120    4.68e-03  144 44.453125          -
+   edge, seed 1                    120    7.23e-03   48 42.375000          -
+   outside: a 7.0, beta 0.083        1    2.64e-02  144 58.000000          -
+   outside: a 7.4, beta 0.064        3    3.53e-02   64 46.000000          -
+   ============================ ====== =========== ==== ========= ==========
+   largest error 9.41e-03 is within the bound 2.0e-02
 
 The typical case (κ = 1.5, θ = 0.04, σ = 0.5, ρ = −0.7, v0 = 0.04, τ = 1,
 F = 100, D = 0.97) stays near 4 × 10⁻⁴ of the forward. The largest errors
 come from the two effects behind the last rows of the range table: large a
-amplifies the error of ln d and ln q, and large κaτ amplifies the
-cancellation in XMD. The grid error of the extreme strikes is large because
+amplifies the error of ln d and ln q, most of all with a small κ and β, and
+large κaτ amplifies the cancellation in XMD. The grid error of the extreme strikes is large because
 the grid cannot resolve cos(u k_s) for :math:`|k_s|` near 80, which is the user's
 choice of N and U and not the engine's.
 
