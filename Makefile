@@ -7,7 +7,7 @@ include flow/flow.mk
 # proofs of the surviving mutants at their units
 -include $(wildcard formal/survivors/*.mk)
 
-.PHONY: all model cases unit unit-cordic unit-rotator unit-io unit-tile equiv-tile bench early ci ci-bench-top ci-bench-tile ci-crossings-top signoff signoff-tile signoff-top own-checks handoff
+.PHONY: all model cases port-timing unload-limit unit unit-cordic unit-rotator unit-io unit-tile equiv-tile bench early ci ci-bench-top ci-bench-tile ci-crossings-top signoff signoff-tile signoff-top own-checks handoff
 
 all: handoff
 
@@ -56,6 +56,34 @@ unit-io: $(UNIT)/ingress.f $(UNIT)/egress.f
 unit-tile: $(UNIT)/tile.f
 	$(PYTHON) tb/unit/gen_tile_vectors.py --out $(UNIT)/tile --seed $(SEED)
 	$(call simulate,$(UNIT)/tile.f,cfp_tile_tb,$(SEED)) -nospecify +vectors=$(UNIT)/tile +seed=$(SEED)
+
+# port timing figures of the interface description, each run against the stated limits
+TIMING = build/timing
+PORT_TIMING_LIMITS = +limit_count=$(LIMIT_COUNT) +limit_beat_1=$(LIMIT_BEAT_1) +limit_beats=$(LIMIT_BEATS)
+LIMIT_COUNT ?= 8
+LIMIT_BEAT_1 ?= 268
+LIMIT_BEATS ?= 5
+
+$(TIMING)/top.f: Makefile
+	mkdir -p $(TIMING)
+	printf '%s\n' tests/timing/cfp_port_timing_tb.sv $(TOP_RTL) '-v $(ICG_MODEL)' > $@
+
+port-timing: $(TIMING)/top.f
+	$(call simulate,$(TIMING)/top.f,cfp_port_timing_tb,1) -nospecify +strikes=16 $(PORT_TIMING_LIMITS)
+	$(call simulate,$(TIMING)/top.f,cfp_port_timing_tb,2) -nospecify +seed=2 +gap=30 +stall=20 $(PORT_TIMING_LIMITS)
+	$(call simulate,$(TIMING)/top.f,cfp_port_timing_tb,3) -nospecify +seed=3 +gap=5 $(PORT_TIMING_LIMITS)
+
+# the tile's unload against psum_ready held low after the next start word: the limit passes, one more fails
+UNLOAD_LIMIT ?= 288
+
+$(TIMING)/tile.f: Makefile
+	mkdir -p $(TIMING)
+	printf '%s\n' tests/timing/cfp_unload_limit_tb.sv $(TILE_RTL) '-v $(ICG_MODEL)' > $@
+
+unload-limit: $(TIMING)/tile.f
+	$(PYTHON) tb/unit/gen_tile_vectors.py --out $(TIMING)/tile --random 0
+	$(call simulate,$(TIMING)/tile.f,cfp_unload_limit_tb,1) -nospecify +vectors=$(TIMING)/tile +low=$(UNLOAD_LIMIT)
+	! $(call simulate,$(TIMING)/tile.f,cfp_unload_limit_tb,1) -nospecify +vectors=$(TIMING)/tile +low=$(shell echo $$(($(UNLOAD_LIMIT) + 1)))
 
 # equivalence of the placed tile with its RTL
 equiv-tile: place-tile
