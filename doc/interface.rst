@@ -220,7 +220,9 @@ A slice is six beats. The lanes are slice_data[31:0] (lane 0), [63:32] (lane 1),
 slice_last must be 1 on beat 5 and 0 on beats 0 to 4. Strikes at or above n are
 carried but not priced. slice_tag and slice_strikes are ignored on beats 1 to 5.
 
-Beats 0 to 4 are taken as soon as the ingress has room. Beat 5 of a slice with
+Beat 1 of a slice waits until the slice before has sent its prefactors, at
+most 268 clk_core cycles after that slice's beat 5, and the other beats 0 to 4
+are taken within 5 cycles. Beat 5 of a slice with
 a valid strike count is held (slice_ready stays 0) until the slice is admitted.
 Slice X is admitted when all of the following hold:
 
@@ -393,7 +395,8 @@ Unused bits read 0 and are ignored on write.
 GRID_N accepts a value v with 16 <= v <= 256 and v a multiple of 16. TRUNC_U
 accepts 0 < v < 0x0040_0000 (0 < U < 64). A write of any other value leaves
 the register unchanged and sets the matching ERROR bit, and the transfer still
-gets an OKAY response. A read of GRID_N or TRUNC_U returns the staged value,
+gets an OKAY response. The range is checked on the whole written word, unused
+bits included. A read of GRID_N or TRUNC_U returns the staged value,
 not the pair that the core holds.
 
 .. list-table:: STATUS
@@ -413,12 +416,13 @@ not the pair that the core holds.
    * - 2
      - BUSY
      - a slice is in the core, from the acceptance of its beat 0 until its last
-       price is transferred, or until it is discarded
+       price is transferred, or until it is discarded. A slice with a bad
+       strike count does not set BUSY.
 
 CFG_VALID, BUSY and the two counters are kept in clk_core and read through
 synchronizers. A read shows a change in the core at most 16 clk_core plus 4
 clk_fabric cycles after it. SLICE_COUNT counts a slice when its start is sent to
-the tiles, shortly after its beat 5 is accepted, and counts no discarded slice.
+the tiles, at most 8 clk_core cycles after its beat 5 is accepted, and counts no discarded slice.
 After a reset of both domains STATUS reads CFG_PENDING = 1, CFG_VALID = 0 and
 BUSY = 0 until the first pair has reached the core.
 
@@ -459,7 +463,8 @@ drops beats up to and including the next beat with slice_last = 1, counting the
 beat that caused the error, and the beat after that is beat 0 of a new slice.
 An early slice_last therefore ends the dropped slice on that beat, and a missing
 one drops beats until a beat with slice_last arrives. Dropped beats are taken
-without waiting for admission.
+without waiting for admission. A beat 5 with slice_last = 0 waits for
+admission like any beat 5, and the beats dropped after it do not.
 
 A slice whose beat 0 has slice_strikes = 0 or above 16 is taken in full
 (beats 1 to 5, checked for framing as usual) and discarded, and STRIKES is set.
@@ -516,7 +521,8 @@ delivered.
        it.
    * - rst_fabric_n alone
      - Every register of the AHB slave returns to its reset value, and a
-       COMMIT in flight is abandoned. After the reset the fabric side resends
+       COMMIT in flight is abandoned. CFG_VALID, BUSY, SLICE_COUNT and
+       PRICE_COUNT go on showing the core's state. After the reset the fabric side resends
        its committed pair, now N = 256 and U = 48.0, and CFG_PENDING reads 1
        until it has arrived. The core keeps its old pair and goes on taking
        slices until the new one arrives, and slices keep the pair that they

@@ -953,7 +953,10 @@ After the last accumulation of a slice the tile unloads its sums on
 cycle while it is permitted. ``psum_valid`` marks each new word and is always
 captured by the column stage. A tile that has sent the first unload word of a
 slice accepts the start word of the next slice, and its accumulators finish
-unloading while the new slice's prologue and first nodes run.
+unloading while the new slice's prologue and first nodes run. After the start
+word of the next slice, ``psum_ready`` may be low for at most 288 cycles in
+all before the unload ends. A slice with the input-invalid flag is unloaded as
+usual, n words whose values are free.
 
 
 Top level
@@ -1063,7 +1066,8 @@ Slice time
 ==========
 
 The slice time is measured from the last input beat to the last price. It must
-be at most 720 cycles at N = 256 with 16 strikes, and the sequencer is sized
+be at most 720 cycles at N = 256 with 16 strikes. A slice with fewer nodes or
+strikes takes no longer. The sequencer is sized
 for at most 684 cycles (5% margin) in the schedule model. The schedule model
 counts the tile from its start word to its last accumulation, and adds the
 top-level overheads:
