@@ -75,8 +75,8 @@ set_false_path -hold -from [get_ports rst_fabric_n]
 set_max_delay 937.5 -ignore_clock_latency -from [get_cells u_cfg_cdc.request_q*] -to [get_cells u_cfg_cdc.u_request_sync.sync_q1*]
 set_false_path -hold -from [get_cells u_cfg_cdc.request_q*] -to [get_cells u_cfg_cdc.u_request_sync.sync_q1*]
 # the fabric's reset level, which stops the core from loading a request that the reset dropped
-set_max_delay 937.5 -ignore_clock_latency -from [get_cells u_fabric_reset_sync.sync_q2] -to [get_cells u_cfg_cdc.u_fabric_run_sync.sync_q1*]
-set_false_path -hold -from [get_cells u_fabric_reset_sync.sync_q2] -to [get_cells u_cfg_cdc.u_fabric_run_sync.sync_q1*]
+set_max_delay 937.5 -ignore_clock_latency -from [get_cells u_fabric_reset_sync.sync_q2*] -to [get_cells u_cfg_cdc.u_fabric_run_sync.sync_q1*]
+set_false_path -hold -from [get_cells u_fabric_reset_sync.sync_q2*] -to [get_cells u_cfg_cdc.u_fabric_run_sync.sync_q1*]
 # the acknowledge, the core's valid flag and busy share one synchronizer in clk_fabric
 set_max_delay 937.5 -ignore_clock_latency -from [get_cells {u_cfg_cdc.ack_q* u_cfg_cdc.config_valid_q* u_slice_ctrl.busy_q*}] -to [get_cells u_cfg_cdc.u_status_sync.sync_q1*]
 set_false_path -hold -from [get_cells {u_cfg_cdc.ack_q* u_cfg_cdc.config_valid_q* u_slice_ctrl.busy_q*}] -to [get_cells u_cfg_cdc.u_status_sync.sync_q1*]

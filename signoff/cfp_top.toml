@@ -64,7 +64,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 scheme = "synchroniser"
 from = [
   "u_cfg_cdc.request_q*",
-  "u_fabric_reset_sync.sync_q2",
+  "u_fabric_reset_sync.sync_q2*",
   "u_cfg_cdc.ack_q*",
   "u_cfg_cdc.config_valid_q*",
   "u_slice_ctrl.busy_q*",
