@@ -410,6 +410,29 @@ def run_reset_core(rng):
     return pairs, slices
 
 
+# A COMMIT right behind the STATUS read that shows CFG_PENDING = 0, with GRID_N and TRUNC_U written after
+# it: the slices must take pair 1, the pair staged at the COMMIT. Pairs 2 and 3 are what a COMMIT kept
+# behind a handshake in flight may take instead.
+CROSSING_PARAMS = dict(kappa=0x3EA9751F, theta=0x3EA2AE64, sigma=0x4015156C, rho=0x3E308DAE,
+                       v0=0x3ED95BA9, tau=0x3D4416A3, F=0x3B646589, D=0x3EAFB3E0)
+CROSSING_STRIKES = [0x3A921C38, 0x3BEB367B, 0x3C0E2487, 0x3A7DEF1D]
+
+
+def run_crossing(rng):
+    pairs = [RESET_PAIR, (32, 0x2CFECB), (16, 0x2CFECB), (16, 0x080D91)]
+    slices = [Slice(CROSSING_PARAMS, CROSSING_STRIKES, 4, tag) for tag in range(4)]
+    return pairs, slices
+
+
+# a slice held on the input while a fabric reset is asserted as the core reset ends; pair 1 is the pair
+# committed before the resets, which the slice must not take
+def run_reset_race(rng):
+    pairs = [RESET_PAIR, (16, 0x104A4A)]
+    params = dict(kappa=0x3E0E2EA8, theta=0x3E7FDD75, sigma=0x4019D8B3, rho=0xBEC86ECB,
+                  v0=0x3F41CE63, tau=0x3CF0C857, F=0x42D5A28D, D=0x3F662FE0)
+    return pairs, [Slice(params, [0x4217C9D7, 0x43A688D9, 0x432C4410], 3, 0xE6)]
+
+
 RUNS = {
     "workload": run_workload,
     "stall": run_stall,
@@ -420,6 +443,8 @@ RUNS = {
     "reset_fabric": lambda rng: run_reset(rng, 0xE0, 16, 80),
     "reset_both": lambda rng: run_reset(rng, 0x00, 24, 16),
     "grids": run_grids,
+    "crossing": run_crossing,
+    "reset_race": run_reset_race,
 }
 
 # pairs that a slice can meet; the others are not computed
@@ -433,6 +458,8 @@ PAIR_LIMIT = {
     "reset_fabric": None,
     "reset_both": None,
     "grids": None,
+    "crossing": [1, 2, 3],
+    "reset_race": None,
 }
 
 
@@ -447,12 +474,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     args = parser.parse_args()
+    unknown = [name for name in args.runs if name not in RUNS]
+    if unknown:
+        parser.error("unknown runs: " + " ".join(unknown))
     os.makedirs(args.out, exist_ok=True)
 
     plans = {}
     jobs = []
     for name, build in RUNS.items():
+        if args.runs and name not in args.runs:
+            continue
         rng = random.Random(name)
         pairs, slices = build(rng)
         allowed = PAIR_LIMIT[name]
