@@ -82,7 +82,10 @@
       "+test=framing",
       "+test=config",
       "+test=extreme",
-      "+test=grids"
+      "+test=grids",
+      "+test=crossing",
+      "+test=crossing +period_ns=5",
+      "+test=reset_race"
     ]
   },
   "spec": "doc/specification.rst",

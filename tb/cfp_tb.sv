@@ -205,6 +205,10 @@ module cfp_tb;
   logic resp_dummy;
   int fabric_release_edges;
 
+  // crossing runs
+  bit race_check;
+  int race_seed;
+
   function automatic void fail(string reason);
     if (failed)
       return;
@@ -276,7 +280,11 @@ module cfp_tb;
 
   function automatic void load_cases();
     string base;
-    base = {"tests/cases/", test_name};
+    string run;
+    run = test_name;
+    if (test_name == "commit_race" || test_name == "count_reset" || test_name == "commit_cut")
+      run = "crossing";
+    base = {"tests/cases/", run};
     $readmemh({base, ".beats.hex"}, beat_mem);
     $readmemh({base, ".slices.hex"}, slice_mem);
     $readmemh({base, ".prices.hex"}, price_mem);
@@ -369,6 +377,13 @@ module cfp_tb;
     if (check_on && $realtime != fabric_edge_time && $realtime != fabric_reset_time
         && !(test_mode && $realtime == fabric_release_time))
       fail("an AHB output changed between clk_fabric edges");
+
+  // A fabric reset asserted before the core reset ends keeps the core without a pair until the reset pair
+  // arrives, so slice_ready must stay 0 while rst_fabric_n is low.
+  always @(posedge clk_core)
+    if (race_check && check_on && rst_core_n && !rst_fabric_n && slice_ready === 1'b1)
+      fail($sformatf("slice_ready is 1 while rst_fabric_n is asserted, %0.3f ns after rst_core_n rose: the core took a pair other than the reset pair",
+                     $realtime - core_release_time));
 
   function automatic void on_core_reset();
     expect_q.delete();
@@ -1643,6 +1658,211 @@ module cfp_tb;
       fail("after the sweep the core did not take the committed pair");
   endtask
 
+  // A COMMIT right behind the STATUS read that shows CFG_PENDING = 0, then GRID_N and TRUNC_U. A first COMMIT
+  // of the same pair counts the reads that its handshake takes, and the second COMMIT is queued behind as
+  // many reads. The repeat starts a whole number of clk_fabric cycles later that is closest to a whole
+  // number of clk_core cycles, so that its handshake meets the same clock phase.
+  task automatic commit_after_clear(output bit placed);
+    int tickets [32];
+    int count;
+    int reads;
+    logic [31:0] value;
+    logic resp;
+    realtime bound;
+    realtime sampled;
+    bit cleared;
+    int delay;
+    real miss;
+    real best;
+    ahb_write(REG_GRID, pair_grid[1]);
+    ahb_write(REG_TRUNC, pair_trunc[1]);
+
+    // reads that the handshake takes
+    count = 0;
+    ahb_issue(request(1'b1, REG_CTRL, 32'h1), tickets[count++]);
+    for (int i = 0; i < 14; i++)
+      ahb_issue(request(1'b0, REG_STATUS, 32'h0), tickets[count++]);
+    reads = 0;
+    for (int i = 1; i < count; i++) begin
+      ahb_wait(tickets[i], value, resp);
+      if (value[0] === 1'b0 && reads == 0)
+        reads = i;
+    end
+    if (reads == 0)
+      fail("CFG_PENDING still 1 fourteen reads after a COMMIT");
+
+    // the same COMMIT, the reads, then a COMMIT and new staged values, all back to back
+    delay = 0;
+    best = core_period;
+    for (int extra = 0; extra < 8; extra++) begin
+      miss = (2 * count + extra) * fabric_period / core_period;
+      miss = core_period * (miss - $floor(miss + 0.5));
+      if (miss < 0.0)
+        miss = -miss;
+      if (miss < best - 0.001) begin
+        best = miss;
+        delay = extra;
+      end
+    end
+    wait_fabric(delay);
+    count = 0;
+    ahb_issue(request(1'b1, REG_CTRL, 32'h1), tickets[count++]);
+    for (int i = 0; i < reads; i++)
+      ahb_issue(request(1'b0, REG_STATUS, 32'h0), tickets[count++]);
+    ahb_issue(request(1'b1, REG_CTRL, 32'h1), tickets[count++]);
+    ahb_issue(request(1'b1, REG_GRID, pair_grid[3]), tickets[count++]);
+    ahb_issue(request(1'b1, REG_TRUNC, pair_trunc[3]), tickets[count++]);
+    for (int i = 0; i < 14; i++)
+      ahb_issue(request(1'b0, REG_STATUS, 32'h0), tickets[count++]);
+    ahb_wait(tickets[reads], value, resp);
+    placed = value[0] === 1'b0;
+    ahb_wait(tickets[reads + 3], value, resp);
+    bound = 6.0 * fabric_period + 4.0 * core_period;
+    cleared = 1'b0;
+    for (int i = reads + 4; i < count; i++) begin
+      ahb_wait(tickets[i], value, resp);
+      sampled = ahb_sample_log[tickets[i] % 1024] - commit_time;
+      if (value[0] === 1'b0)
+        cleared = 1'b1;
+      else if (sampled > bound + 0.001)
+        fail($sformatf("CFG_PENDING still 1 in a STATUS read sampled %0.3f ns after the COMMIT, beyond 6 clk_fabric plus 4 clk_core cycles (%0.3f ns)",
+                       sampled, bound));
+    end
+    if (!cleared)
+      fail("CFG_PENDING still 1 fourteen reads after the second COMMIT");
+
+    // a COMMIT kept behind the handshake in flight may take any staged value
+    if (!placed) begin
+      note("the second COMMIT met CFG_PENDING = 1 and was kept");
+      core_pairs = 32'hE;
+    end
+  endtask
+
+  // one slice after each COMMIT, each COMMIT from a later clk_fabric edge
+  task automatic commit_race(input int phases);
+    int placed_total;
+    bit placed;
+    placed_total = 0;
+    for (int phase = 0; phase < phases; phase++) begin
+      wait_fabric(phase);
+      commit_after_clear(placed);
+      placed_total += placed;
+      open_source(1);
+      wait_beat(source_limit - 1, 0);
+    end
+    if (placed_total == 0)
+      fail("no COMMIT was written right behind a STATUS read of CFG_PENDING = 0");
+    note($sformatf("%0d of %0d COMMITs right behind a read of CFG_PENDING = 0", placed_total, phases));
+    drain(3000, "commit race");
+  endtask
+
+  // slices up to SLICE_COUNT = 4 and PRICE_COUNT = 16 (Gray 0110 and 11000), then rst_core_n alone
+  task automatic count_reset();
+    if (committed_pair != 1)
+      commit_pair(1, 1'b0, "count_reset setup");
+    if (slices_started < 4)
+      open_source(4 - slices_started);
+    drain(3000, "slices before the core reset");
+    settle_status();
+    expect_register(REG_SLICES, 32'd4, "SLICE_COUNT before the core reset");
+    expect_register(REG_PRICES, 32'd16, "PRICE_COUNT before the core reset");
+    reset_core("SLICE_COUNT 4");
+    wait_pending_clear(64, "resend after the core reset");
+    check_counters("after the core reset");
+  endtask
+
+  // rst_fabric_n asserted in the clk_fabric cycle after a COMMIT's request rises, before the core acknowledges
+  task automatic commit_cut();
+    string where;
+    for (int k = 0; k < 4; k++) begin
+      ahb_write(REG_GRID, pair_grid[1]);
+      ahb_write(REG_TRUNC, pair_trunc[1]);
+      wait_fabric(k % 3);
+      ahb_write(REG_CTRL, 32'h1);
+      where = $sformatf("rst_fabric_n %0.2f clk_fabric cycles after a COMMIT", 1.0 + (2 * k + 1) / 8.0);
+      wait_until(commit_time + fabric_period * (1.0 + (2 * k + 1) / 8.0));
+      reset_fabric(where);
+      wait_config_valid(where);
+      if (core_pairs != 32'h1)
+        fail({where, ": testbench pair tracking lost"});
+    end
+  endtask
+
+  task automatic test_crossing();
+    first_reset(1'b0);
+    commit_race(3);
+    count_reset();
+    commit_cut();
+  endtask
+
+  task automatic test_commit_cut();
+    first_reset(1'b0);
+    commit_pair(1, 1'b0, "commit_cut setup");
+    open_source(1);
+    drain(3000, "commit_cut setup");
+    commit_cut();
+  endtask
+
+  // both resets meet at the core's release: a slice waits through them and must take the reset pair
+  task automatic test_reset_race();
+    realtime lead;
+    realtime phase;
+    int ticket;
+
+    // pair 1 committed right after the first reset, so that the core has it well before the planned resets
+    #(min_reset_ns + 3.3);
+    check_on = 1'b1;
+    ahb_issue(request(1'b1, REG_GRID, pair_grid[1]), ticket);
+    ahb_issue(request(1'b1, REG_TRUNC, pair_trunc[1]), ticket);
+    ahb_issue(request(1'b1, REG_CTRL, 32'h1), ticket);
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    wait_pending_clear(64, "reset_race setup");
+    if ($realtime > 81.854)
+      fail("the set-up ran past the core reset planned at 81.854 ns");
+    race_check = 1'b1;
+
+    // rst_fabric_n falls as rst_core_n rises
+    wait_until(81.854);
+    note("rst_core_n, then rst_fabric_n as it ends");
+    rst_core_n = 1'b0;
+    open_source(1);
+    wait_until(105.307);
+    rst_fabric_n = 1'b0;
+    rst_core_n = 1'b1;
+    core_pairs = 32'h1;
+    wait_until(127.822);
+    rst_fabric_n = 1'b1;
+    wait_config_valid("after the resets");
+    drain(3000, "reset_race");
+
+    // the fabric reset up to 0.7 ns ahead of the core's release, at spread clock phases
+    race_seed = 20;
+    for (int k = 0; k < 10; k++) begin
+      if (k < 2) begin
+        // the clk_core phase of the first case's release
+        lead = k == 0 ? 0.125 : 0.150;
+        phase = 0.8274 * core_period;
+      end else begin
+        lead = 0.001 * ($unsigned($random(race_seed)) % 701);
+        phase = (0.05 + 0.0009 * ($unsigned($random(race_seed)) % 1000)) * core_period;
+      end
+      @(posedge clk_core);
+      wait_until($realtime + phase);
+      note($sformatf("rst_fabric_n %0.3f ns before rst_core_n rises", lead));
+      rst_core_n = 1'b0;
+      #(min_reset_ns - lead);
+      rst_fabric_n = 1'b0;
+      if (lead > 0.0)
+        #(lead);
+      rst_core_n = 1'b1;
+      core_pairs = 32'h1;
+      #(min_reset_ns - lead);
+      rst_fabric_n = 1'b1;
+      wait_config_valid($sformatf("rst_fabric_n %0.3f ns before rst_core_n rose", lead));
+    end
+  endtask
+
   initial begin
     int seed;
     rst_core_n = 1'b0;
@@ -1727,6 +1947,7 @@ module cfp_tb;
     data_cut = 1'b0;
     fabric_recovering = 1'b0;
     held_valid = 1'b0;
+    race_check = 1'b0;
     core_release_edges = 2;
     for (int s = 0; s < MAX_SLICES; s++) begin
       slice_mask[s] = '0;
@@ -1759,6 +1980,17 @@ module cfp_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "grids": test_grids();
+      "crossing": test_crossing();
+      "commit_race": begin
+        first_reset(1'b0);
+        commit_race(3);
+      end
+      "count_reset": begin
+        first_reset(1'b0);
+        count_reset();
+      end
+      "commit_cut": test_commit_cut();
+      "reset_race": test_reset_race();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
