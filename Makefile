@@ -72,6 +72,56 @@ bench:
 	$(SIGNOFF) run signoff/cfp_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/cfp_top.bench
 	$(SIGNOFF) run signoff/cfp_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/cfp_tile.bench
 
+# The top's bench with the crossing's checks bound into cfp_cfg_cdc, every run of the design's list, on the
+# RTL: in Verilator, built as the sign-off builds the bench, and in four states. The sign-off refuses a bench
+# that reaches inside the design, and its netlists have no such registers, so these checks run only here.
+CHECKED = build/bench_checked
+CHECKED_LIST = $(PYTHON) -c 'import json, sys; design = json.load(open("designs/cfp_top.json")); \
+  print("\n".join(design["files"] if sys.argv[1] == "files" else design["bench"]["plusargs"]))'
+CHECKED_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module cfp_tb -j 4 \
+  -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
+
+.PHONY: bench-checked bench-checked-one bench-checked-verilator bench-checked-fourstate
+
+$(CHECKED)/files.f: designs/cfp_top.json Makefile
+	mkdir -p $(CHECKED)
+	$(CHECKED_LIST) files > $@
+	printf '%s\n' '-v $(ICG_MODEL)' tb/cfp_tb.sv tb/cfp_cfg_cdc_checks.sv >> $@
+
+$(CHECKED)/obj/bench: $(CHECKED)/files.f tb/cfp_tb.sv tb/cfp_cfg_cdc_checks.sv $(TOP_RTL)
+	$(CHECKED_VERILATOR) --Mdir $(CHECKED)/obj -o bench -f $< > $(CHECKED)/build.log 2>&1 || (tail -20 $(CHECKED)/build.log; exit 1)
+
+# $(call checked_runs,command,log prefix): each run passes only with BENCH PASS, exit 0 and no error line
+define checked_runs
+	@failed=0; while read -r run; do \
+	  log=$(2).$$(echo "$$run" | tr -c 'A-Za-z0-9=.\n' '_').log; \
+	  $(1) $$run > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 3 $$log | grep -q '^BENCH PASS' && ! grep -q '%Error' $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run: $$(grep -m 1 -i -E 'error|BENCH FAIL' $$log || echo "exit $$status")"; failed=1; \
+	  fi; \
+	done < $(CHECKED)/runs.txt; exit $$failed
+endef
+
+$(CHECKED)/runs.txt: designs/cfp_top.json
+	mkdir -p $(CHECKED)
+	$(CHECKED_LIST) runs > $@
+
+bench-checked: bench-checked-verilator bench-checked-fourstate
+
+# one run in four states, such as RUN=+test=reset_race
+RUN ?= +test=crossing
+bench-checked-one: $(CHECKED)/files.f
+	$(call simulate,$(CHECKED)/files.f,cfp_tb,$(SEED)) $(RUN)
+
+bench-checked-verilator: $(CHECKED)/obj/bench $(CHECKED)/runs.txt
+	$(call checked_runs,$(CHECKED)/obj/bench,$(CHECKED)/verilator)
+
+bench-checked-fourstate: $(CHECKED)/files.f $(CHECKED)/runs.txt
+	$(call checked_runs,$(call simulate,$(CHECKED)/files.f,cfp_tb,$(SEED)),$(CHECKED)/fourstate)
+
 CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci-bench-top:
