@@ -80,6 +80,7 @@ CHECKED_LIST = $(PYTHON) -c 'import json, sys; design = json.load(open("designs/
   print("\n".join(design["files"] if sys.argv[1] == "files" else design["bench"]["plusargs"]))'
 CHECKED_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module cfp_tb -j 4 \
+  --output-groups 4 --output-split-cfuncs 1000 \
   -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
 
 .PHONY: bench-checked bench-checked-one bench-checked-verilator bench-checked-fourstate

@@ -18,15 +18,9 @@ module cfp_cfg_cdc_checks #(
 
   // held pair against the core's load
   logic [30:0] held_last;
-  logic        loadable_last;
+  bit          loadable_last;
   realtime     fabric_edge_last;
   string       channels_last;
-
-  initial begin
-    held_last = 'x;
-    loadable_last = 1'b0;
-    fabric_edge_last = 0;
-  end
 
   // Each edge judges the one before it: the pair read here is the value that the previous edge left, and the
   // request and acknowledge were stored as they stood just before that edge.
@@ -55,23 +49,20 @@ module cfp_cfg_cdc_checks #(
   logic [31:0] slice_gray_last;
   logic [31:0] price_gray_last;
   realtime     core_edge_last;
+  bit          core_seen;
 
-  initial begin
-    slice_gray_last = 'x;
-    price_gray_last = 'x;
-    core_edge_last = 0;
-  end
-
+  // the first edge has no previous value to compare with
   always @(posedge clk_core) begin
-    if (!$isunknown(slice_gray_last) && !$isunknown(slice_gray) && $countones(slice_gray ^ slice_gray_last) > 1)
+    if (core_seen && !$isunknown(slice_gray_last) && !$isunknown(slice_gray) && $countones(slice_gray ^ slice_gray_last) > 1)
       $error("slice_gray_q changed in %0d bits, %08h to %08h, at the clk_core edge at %0.3f ns",
              $countones(slice_gray ^ slice_gray_last), slice_gray_last, slice_gray, core_edge_last);
-    if (!$isunknown(price_gray_last) && !$isunknown(price_gray) && $countones(price_gray ^ price_gray_last) > 1)
+    if (core_seen && !$isunknown(price_gray_last) && !$isunknown(price_gray) && $countones(price_gray ^ price_gray_last) > 1)
       $error("price_gray_q changed in %0d bits, %08h to %08h, at the clk_core edge at %0.3f ns",
              $countones(price_gray ^ price_gray_last), price_gray_last, price_gray, core_edge_last);
     slice_gray_last = slice_gray;
     price_gray_last = price_gray;
     core_edge_last = $realtime;
+    core_seen = 1'b1;
   end
 
 endmodule
