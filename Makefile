@@ -98,7 +98,7 @@ define checked_runs
 	@failed=0; while read -r run; do \
 	  log=$(2).$$(echo "$$run" | tr -c 'A-Za-z0-9=.\n' '_').log; \
 	  $(1) $$run > $$log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && tail -n 3 $$log | grep -q '^BENCH PASS' && ! grep -q '%Error' $$log; then \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -E '%Error|BENCH FAIL' $$log; then \
 	    echo "PASS $$run"; \
 	  else \
 	    echo "FAIL $$run: $$(grep -m 1 -i -E 'error|BENCH FAIL' $$log || echo "exit $$status")"; failed=1; \
