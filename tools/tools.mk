@@ -39,12 +39,12 @@ define layout_script
 	$(LAYPNR) -exit -no_init $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
 
-# gate-level and RTL simulation: $(call simulate,file list,top,seed)
-simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
-
-# the same on at most SIM_THREADS threads, with the kit's cell models, whose delays are all zero
+# gate-level and RTL simulation on at most SIM_THREADS threads: $(call simulate,file list,top,seed)
 SIM_THREADS ?= 4
-simulate_cells = $(call simulate,$(1),$(2),$(3)) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# the same with the kit's cell models, whose delays are all zero
+simulate_cells = $(call simulate,$(1),$(2),$(3)) -nospecify
 
 # the same, with the value changes of every net written to a VCD file: $(call simulate_cells_vcd,file list,top,seed,VCD)
 simulate_cells_vcd = $(call simulate_cells,$(1),$(2),$(3)) -vcd $(4)
