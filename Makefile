@@ -7,7 +7,7 @@ include flow/flow.mk
 # proofs of the surviving mutants at their units
 -include $(wildcard formal/survivors/*.mk)
 
-.PHONY: all model cases port-timing unload-limit unit unit-cordic unit-rotator unit-io unit-tile equiv-tile bench early ci ci-bench-top ci-bench-tile ci-crossings-top signoff signoff-tile signoff-top own-checks handoff
+.PHONY: all model cases port-timing crossing-timing unload-limit unit unit-cordic unit-rotator unit-io unit-tile equiv-tile bench early ci ci-bench-top ci-bench-tile ci-crossings-top signoff signoff-tile signoff-top own-checks handoff
 
 all: handoff
 
@@ -72,6 +72,48 @@ port-timing: $(TIMING)/top.f
 	$(call simulate,$(TIMING)/top.f,cfp_port_timing_tb,1) -nospecify +strikes=16 $(PORT_TIMING_LIMITS)
 	$(call simulate,$(TIMING)/top.f,cfp_port_timing_tb,2) -nospecify +seed=2 +gap=30 +stall=20 $(PORT_TIMING_LIMITS)
 	$(call simulate,$(TIMING)/top.f,cfp_port_timing_tb,3) -nospecify +seed=3 +gap=5 $(PORT_TIMING_LIMITS)
+
+# crossing figures of the interface description at each period pair (clk_core,clk_fabric in ns), against
+# the limits stated in cycles of both clocks. The last run lowers the kept COMMIT's limit by one clk_fabric
+# cycle and must fail.
+CROSSING_PERIODS ?= 0.9375,2.5 2.5,2.5 5,2.5 10,2.5 10,4 10,10 0.9375,10 2.5,0.9375
+CROSSING_LIMITS = +commit_core=$(COMMIT_CORE) +commit_fabric=$(COMMIT_FABRIC) +kept_core=$(KEPT_CORE) \
+  +kept_fabric=$(KEPT_FABRIC) +resend_core=$(RESEND_CORE) +resend_fabric=$(RESEND_FABRIC) \
+  +resend_commit_core=$(RESEND_COMMIT_CORE) +resend_commit_fabric=$(RESEND_COMMIT_FABRIC) \
+  +status_core=$(STATUS_CORE) +status_fabric=$(STATUS_FABRIC) +error_core=$(ERROR_CORE) +error_fabric=$(ERROR_FABRIC) \
+  +dropped_core=$(DROPPED_CORE) +dropped_fabric=0 +counts_core=$(COUNTS_CORE) +counts_fabric=$(COUNTS_FABRIC)
+COMMIT_CORE ?= 4
+COMMIT_FABRIC ?= 6
+KEPT_CORE ?= 6
+KEPT_FABRIC ?= 7
+RESEND_CORE ?= 5
+RESEND_FABRIC ?= 7
+RESEND_COMMIT_CORE ?= 7
+RESEND_COMMIT_FABRIC ?= 7
+STATUS_CORE ?= 2
+STATUS_FABRIC ?= 3
+ERROR_CORE ?= 2
+ERROR_FABRIC ?= 3
+DROPPED_CORE ?= 3
+COUNTS_CORE ?= 34
+COUNTS_FABRIC ?= 4
+
+$(TIMING)/crossing.f: Makefile
+	mkdir -p $(TIMING)
+	printf '%s\n' tests/timing/cfp_crossing_timing_tb.sv $(TOP_RTL) '-v $(ICG_MODEL)' > $@
+
+crossing-timing: $(TIMING)/crossing.f
+	for pair in $(CROSSING_PERIODS); do \
+	  $(call simulate,$(TIMING)/crossing.f,cfp_crossing_timing_tb,1) -nospecify +core_ns=$${pair%,*} +fabric_ns=$${pair#*,} \
+	    $(CROSSING_LIMITS) > $(TIMING)/crossing_$$pair.log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|ERROR|PASS)' $(TIMING)/crossing_$$pair.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	! $(call simulate,$(TIMING)/crossing.f,cfp_crossing_timing_tb,1) -nospecify +core_ns=0.9375 +fabric_ns=10 \
+	  $(subst +kept_fabric=$(KEPT_FABRIC),+kept_fabric=$(shell echo $$(($(KEPT_FABRIC) - 1))),$(CROSSING_LIMITS)) \
+	  > $(TIMING)/crossing_lower.log 2>&1
+	grep '^ERROR [0-9.]* ns: kept COMMIT.*above its limit' $(TIMING)/crossing_lower.log
+	! grep '^ERROR [0-9.]* ns:' $(TIMING)/crossing_lower.log | grep -v 'kept COMMIT'
 
 # the tile's unload against psum_ready held low after the next start word: the limit passes, one more fails
 UNLOAD_LIMIT ?= 288
