@@ -208,13 +208,13 @@ Clocks
      - shift
      - use
    * - clk_core
-     - 0.9375 ns
+     - 0.9375 to 10 ns
      - 10 ns
      - slice input, price output and all of the datapath
    * - clk_fabric
-     - 2.5 ns
+     - 2.5 to 10 ns
      - 10 ns
-     - AHB slave only, asynchronous to clk_core
+     - AHB slave only, asynchronous to clk_core, at any ratio to it
 
 The block was constrained with a setup uncertainty of 28 ps on clk_core and
 75 ps on clk_fabric, a hold uncertainty of 8 ps on both, and 5% on-chip

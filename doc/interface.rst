@@ -28,12 +28,13 @@ All ports are active high except the two resets.
      - in
      - 1
      -
-     - core clock, 0.9375 ns
+     - core clock, 0.9375 ns to 10 ns in func
    * - clk_fabric
      - in
      - 1
      -
-     - fabric clock, 2.5 ns, asynchronous to clk_core
+     - fabric clock, 2.5 ns to 10 ns in func, asynchronous to clk_core and at
+       any ratio to it
    * - rst_core_n
      - in
      - 1
@@ -512,9 +513,10 @@ delivered.
        that it had begun. slice_ready stays 0 until the core has received a
        pair again: the fabric side notices that the core lost its pair and
        resends its committed pair (not the staged values) without a COMMIT.
-       SLICE_COUNT and PRICE_COUNT return to 0 and BUSY to 0. From 4
-       clk_fabric cycles after the assertion until the resend has arrived,
-       STATUS reads CFG_VALID = 0 and CFG_PENDING = 1.
+       SLICE_COUNT and PRICE_COUNT read 0 from 34 clk_core plus 4 clk_fabric
+       cycles after the assertion, and BUSY returns to 0. From 2 clk_core
+       plus 3 clk_fabric cycles after the assertion until the resend has
+       arrived, STATUS reads CFG_VALID = 0 and CFG_PENDING = 1.
        The AHB slave stays available. GRID_N, TRUNC_U and ERROR keep their
        values, and an error event not yet in ERROR when the reset is asserted
        may be lost. A COMMIT written during the core reset is delivered after
@@ -529,11 +531,19 @@ delivered.
        sampled. Slice input and price output see no stall. A transfer whose
        data phase is in progress when the reset is asserted ends after the
        reset with an OKAY response: a write has no effect and a read returns
-       0. An error event of the core during the reset, or in the 4 clk_fabric
-       cycles before it, may set its ERROR bit after the reset ends.
+       0. An error event of the core during the reset, or at most 2 clk_core
+       plus 3 clk_fabric cycles before it, may set its ERROR bit after the
+       reset ends. The event of FRAMING and STRIKES is the acceptance of the
+       beat that causes it.
    * - both
      - Both sets of effects. The core holds slice_ready at 0 until the reset
        pair has arrived, whichever reset ends first.
+   * - either or both
+     - The resend arrives, and CFG_PENDING returns to 0, at most 5 clk_core
+       plus 7 clk_fabric cycles after the reset ends (the later end where
+       both are asserted). Where a COMMIT written during the reset is kept,
+       this takes one more handshake, at most 7 clk_core plus 7 clk_fabric
+       cycles.
 
 The first access after a reset needs no extra delay. An AHB transfer whose
 address phase is sampled at the first edge at which ahb_hreadyout is 1 after
@@ -556,6 +566,9 @@ Requests that meet
      - The COMMIT is kept and carried out when the handshake in flight ends.
        It takes the staged pair as it stands then, and CFG_PENDING stays 1
        until its own acknowledge returns. Several such COMMITs count as one.
+       Where neither reset is asserted from the start of the handshake in
+       flight, CFG_PENDING returns to 0 at most 7 clk_fabric plus 6 clk_core
+       cycles after the kept COMMIT's write.
    * - write of GRID_N or TRUNC_U while CFG_PENDING = 1
      - The staged register changes at once, and the pair in flight does not.
        Whether a write after a kept COMMIT goes with that COMMIT is free, so
@@ -583,7 +596,10 @@ Requests that meet
      - The pair is delivered after the reset (resend), and no stale
        acknowledge is taken as a new one.
    * - rst_fabric_n during a COMMIT
-     - The COMMIT is lost and the reset pair is sent instead.
+     - The COMMIT is lost and the reset pair is sent instead, unless the core
+       took the COMMIT's pair before the assertion or takes it within 3
+       clk_core cycles after it. Slices then use that pair until the reset
+       pair arrives.
    * - reset asserted during a transfer
      - The transfer does not complete at or after the edge at which its logic
        is reset (slice beat, price, AHB data phase).

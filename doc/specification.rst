@@ -1239,17 +1239,23 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 16 16 20 48
 
    * - clock
      - period
+     - func range
      - use
    * - clk_core
      - 0.9375 ns
+     - 0.9375 to 10 ns
      - everything but the AHB slave, at both levels
    * - clk_fabric
      - 2.5 ns
+     - 2.5 to 10 ns
      - AHB slave and registers, top only, asynchronous to clk_core
+
+The design is timed at the periods of the table. In func each clock may run
+at any period of its range, at any ratio to the other.
 
 Configuration and status cross between the clocks only through cfp_cfg_cdc,
 by request and acknowledge with held data, and through the two-flop
