@@ -208,6 +208,7 @@ module cfp_crossing_timing_tb;
   realtime     done_time [int];
   logic [31:0] done_data [int];
   logic        done_pending [int];
+  logic        done_acknowledged [int];
 
   initial begin
     forever begin
@@ -217,6 +218,7 @@ module cfp_crossing_timing_tb;
           done_time[completed] = $realtime;
           done_data[completed] = ahb_hrdata;
           done_pending[completed] = pending_now();
+          done_acknowledged[completed] = (dut.u_cfg_cdc.ack_q | dut.u_cfg_cdc.ack_sync) != 2'b00;
           completed++;
           data_busy = 1'b0;
         end
@@ -372,8 +374,16 @@ module cfp_crossing_timing_tb;
   endtask
 
   // COMMIT trials, each counted as kept when CFG_PENDING is 1 at the end of its write
-  function automatic figure_t commit_figure(int ticket);
-    return done_pending[ticket] ? COMMIT_KEPT : COMMIT_IDLE;
+  int idle_during_ack = 0;
+
+  function automatic void record_commit(int ticket, realtime cleared);
+    if (done_pending[ticket]) begin
+      record(COMMIT_KEPT, cleared - done_time[ticket]);
+    end else begin
+      record(COMMIT_IDLE, cleared - done_time[ticket]);
+      if (done_acknowledged[ticket])
+        idle_during_ack++;
+    end
   endfunction
 
   task automatic commit_trial();
@@ -396,7 +406,7 @@ module cfp_crossing_timing_tb;
       wait_pending_clear("COMMIT", cleared);
       if (done_data[ticket - 1][0] === 1'b0 && done_pending[ticket])
         fail("CFG_PENDING read 0 and was 1 at the COMMIT right behind the read");
-      record(commit_figure(ticket), cleared - done_time[ticket]);
+      record_commit(ticket, cleared);
     end else if (kind == 1) begin
       // the same, at a random time after a first COMMIT, so across the end of its handshake
       ahb_write(REG_CTRL, 32'd1, written);
@@ -405,7 +415,7 @@ module cfp_crossing_timing_tb;
       ticket = issue(1'b1, REG_CTRL, 32'd1);
       await(ticket);
       wait_pending_clear("COMMIT after a read", cleared);
-      record(commit_figure(ticket), cleared - done_time[ticket]);
+      record_commit(ticket, cleared);
     end else if (kind == 2) begin
       // a second COMMIT right behind the first or a random time after it, with the pair staged anew in between
       ticket = issue(1'b1, REG_CTRL, 32'd1);
@@ -418,7 +428,7 @@ module cfp_crossing_timing_tb;
       ticket = issue(1'b1, REG_CTRL, 32'd1);
       await(ticket);
       wait_pending_clear("second COMMIT", cleared);
-      record(commit_figure(ticket), cleared - done_time[ticket]);
+      record_commit(ticket, cleared);
     end else begin
       // four COMMITs back to back make two handshakes
       loads = load_time.size();
@@ -428,7 +438,7 @@ module cfp_crossing_timing_tb;
       wait_pending_clear("four COMMITs", cleared);
       record(COMMIT_CHAIN, cleared - done_time[ticket - 3]);
       for (int k = ticket - 2; k <= ticket; k++)
-        record(commit_figure(k), cleared - done_time[k]);
+        record_commit(k, cleared);
       repeat (2) @(posedge clk_fabric);
       if (load_time.size() - loads != 2)
         fail($sformatf("four COMMITs back to back made %0d handshakes, expected 2", load_time.size() - loads));
@@ -726,6 +736,10 @@ module cfp_crossing_timing_tb;
     end
     $display("FIGURE ERROR set after the reset by %0d of %0d framing beats, from %0.3f to %0.3f ns before it, and left 0 from %0.3f ns",
              error_set_count, error_trials, error_set_low, worst[ERROR_WINDOW], error_kept_low);
+    $display("FIGURE COMMITs with CFG_PENDING at 0 while an acknowledge was still up: %0d of %0d",
+             idle_during_ack, samples[COMMIT_IDLE]);
+    if (idle_during_ack == 0)
+      fail("no COMMIT with CFG_PENDING at 0 met an acknowledge still up");
     if (failures != 0)
       $error("cfp_crossing_timing_tb failed");
     else
