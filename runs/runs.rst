@@ -432,6 +432,7 @@ Records:
 * ``release_1_1.rst``: the one ``make signoff`` of release 1.1, which built T16 and P22 again.
 * ``power_breakdown_1_1.rst``: the tile's power by unit and class on T16's layout, built again at 8bd8024.
 * ``power_breakdown_1_2.rst``: the tile's power by unit and class on revision 1.2's layout, against release 1.1's.
+* ``crossing_timing.rst``: the configuration crossing's figures on the RTL at eight clock period pairs.
 
 T15 and P18 were built again at commit 558f5c7, whose RTL change is a
 simulator directive: both synthesized netlists are byte-identical to those
