@@ -47,6 +47,16 @@ set core_width [expr {2 * $end + 8 * $tile_width + 7 * $channel}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set spine [expr {$area / $::env(SPINE_UTILIZATION) / $core_width}]
 set spine [expr {ceil($spine / $row_height) * $row_height}]
+
+# a frozen spine keeps the die of the RTL freeze, which is a goal of the sign-off
+if {[info exists ::env(FROZEN_SPINE)] && $::env(FROZEN_SPINE) ne ""} {
+  set frozen $::env(FROZEN_SPINE)
+  if {$area / ($frozen * $core_width) > $::env(SPINE_UTILIZATION_MAX)} {
+    utl::error FLW 972 [format "cells fill the frozen spine of %.2f um to %.1f%%" $frozen \
+      [expr {100.0 * $area / ($frozen * $core_width)}]]
+  }
+  set spine $frozen
+}
 set core_height [expr {2 * $tile_height + $spine}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
