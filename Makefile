@@ -153,7 +153,7 @@ CHECKED_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -
   --output-groups 4 --output-split-cfuncs 1000 \
   -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
 
-.PHONY: bench-checked bench-checked-one bench-checked-verilator bench-checked-fourstate
+.PHONY: bench-checked bench-crossing bench-checked-one bench-checked-verilator bench-checked-fourstate
 
 $(CHECKED)/files.f: designs/cfp_top.json Makefile
 	mkdir -p $(CHECKED)
@@ -186,6 +186,12 @@ bench-checked: bench-checked-verilator bench-checked-fourstate
 RUN ?= +test=crossing
 bench-checked-one: $(CHECKED)/files.f
 	$(call simulate,$(CHECKED)/files.f,cfp_tb,$(SEED)) $(RUN)
+
+# the crossing's own runs with its checks, in four states, short enough for CI
+CROSSING_RUNS = +test=commit_race +test=count_reset +test=commit_cut +test=reset_race
+bench-crossing: $(CHECKED)/files.f
+	$(foreach run,$(CROSSING_RUNS),$(call simulate,$(CHECKED)/files.f,cfp_tb,$(SEED)) $(run) &&) true
+	$(call simulate,$(CHECKED)/files.f,cfp_tb,$(SEED)) +test=commit_race +period_ns=5
 
 bench-checked-verilator: $(CHECKED)/obj/bench $(CHECKED)/runs.txt
 	$(call checked_runs,$(CHECKED)/obj/bench,$(CHECKED)/verilator)
