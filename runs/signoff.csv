@@ -13,16 +13,16 @@ cfp_tile,timed_endpoints,63508
 cfp_tile,wire_length_um,426043
 cfp_top,bench_slice_cycles,673
 cfp_top,bench_slice_interval_cycles,646
-cfp_top,cell_area_um2,7057.29
+cfp_top,cell_area_um2,7122.11
 cfp_top,core_area_um2,361625
 cfp_top,die_area_um2,364608
-cfp_top,excepted_endpoints,1220
-cfp_top,exceptions,40
-cfp_top,hold_slack_ns,0.010117
+cfp_top,excepted_endpoints,1356
+cfp_top,exceptions,42
+cfp_top,hold_slack_ns,0.009933
 cfp_top,max_delays_ns,18.4375
 cfp_top,period_ns,0.9375
-cfp_top,power_mw,188.5
-cfp_top,setup_slack_ns,0.028539
-cfp_top,synth_cells,28923
-cfp_top,timed_endpoints,38302
-cfp_top,wire_length_um,439444
+cfp_top,power_mw,188.544
+cfp_top,setup_slack_ns,0.029663
+cfp_top,synth_cells,29694
+cfp_top,timed_endpoints,38574
+cfp_top,wire_length_um,422102
