@@ -433,6 +433,8 @@ Records:
 * ``power_breakdown_1_1.rst``: the tile's power by unit and class on T16's layout, built again at 8bd8024.
 * ``power_breakdown_1_2.rst``: the tile's power by unit and class on revision 1.2's layout, against release 1.1's.
 * ``crossing_timing.rst``: the configuration crossing's figures on the RTL at eight clock period pairs.
+* ``crossing_mend.rst``: run P24, the top after the configuration crossing's fix, and the gatesim race.
+* ``revision_1_3.rst``: the whole sign-off runs of T18 and P24.
 
 T15 and P18 were built again at commit 558f5c7, whose RTL change is a
 simulator directive: both synthesized netlists are byte-identical to those
@@ -453,6 +455,11 @@ runs, all passed but gatesim (``README.rst``, Open) and levels, which read
 T18's whole run from before its figures were recorded. Its drc passed (6,127 s
 at 8 jobs). Their pictures are
 ``tile_routed_1_2.png`` and ``top_routed_1_2.png``.
+
+P24 is the top after the configuration crossing's fix, built at commit cf1e2e1
+on T18's views, with the spine frozen at release 1.1's height so that the die
+keeps its goal. It recorded setup +29.7 ps, hold +9.9 ps and 188.5 mW (10.28 mW
+of its own). Its picture is ``top_routed_p24.png``.
 
 Pictures: ``tile_placed.png`` (T16) and ``top_placed.png`` (P22, placed as P19), cells
 coloured by unit; ``tile_routed.png`` (T16, M3 to M6) and ``top_routed.png``
