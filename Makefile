@@ -38,10 +38,11 @@ $(UNIT)/rotator.f: FILES = tb/unit/cfp_strike_rot_tb.sv rtl/cfp_add.sv rtl/cfp_c
 $(UNIT)/tile.f: FILES = tb/unit/cfp_tile_tb.sv $(TILE_UNIT_RTL)
 $(UNIT)/ingress.f: FILES = tb/unit/cfp_ingress_tb.sv rtl/cfp_ingress.sv rtl/cfp_fp32_mul_serial.sv \
   rtl/cfp_fp32_product_round.sv rtl/cfp_fp32_sqrt.sv rtl/cfp_fp32_to_fixed.sv
+$(UNIT)/cfg_cdc.f: FILES = tb/unit/cfp_cfg_cdc_tb.sv rtl/cfp_sync.sv rtl/cfp_cfg_cdc.sv
 $(UNIT)/egress.f: FILES = tb/unit/cfp_egress_tb.sv rtl/cfp_add.sv rtl/cfp_egress.sv rtl/cfp_fp32_mul.sv \
   rtl/cfp_fp32_product_round.sv rtl/cfp_fp32_sub.sv rtl/cfp_fixed_to_fp32.sv
 
-unit: unit-cordic unit-rotator unit-io unit-tile
+unit: unit-cordic unit-rotator unit-io unit-tile unit-crossing
 
 unit-cordic unit-rotator: $(UNIT)/cordic.f $(UNIT)/rotator.f
 	$(PYTHON) tb/unit/gen_cordic_vectors.py --out $(UNIT) --seed $(SEED)
@@ -52,6 +53,22 @@ unit-io: $(UNIT)/ingress.f $(UNIT)/egress.f
 	$(PYTHON) tb/unit/gen_io_vectors.py --out $(UNIT)/io --seed $(SEED)
 	$(call simulate,$(UNIT)/ingress.f,cfp_ingress_tb,$(SEED)) +vectors=$(UNIT)/io
 	$(call simulate,$(UNIT)/egress.f,cfp_egress_tb,$(SEED)) +vectors=$(UNIT)/io
+
+# the configuration crossing alone, a COMMIT that waits for its channel included
+unit-crossing: $(UNIT)/cfg_cdc.f
+	$(call simulate,$(UNIT)/cfg_cdc.f,cfp_cfg_cdc_tb,$(SEED))
+
+# survivor 24 of the top's mutants on a copy of the crossing, which the crossing bench must fail
+unit-crossing-survivor:
+	rm -rf $(UNIT)/survivor24 && mkdir -p $(UNIT)/survivor24/rtl
+	cp rtl/cfp_cfg_cdc.sv $(UNIT)/survivor24/rtl/
+	patch -s -d $(UNIT)/survivor24 -p1 < tests/survivors/top24_cdc_pair_capture.patch
+	! cmp -s rtl/cfp_cfg_cdc.sv $(UNIT)/survivor24/rtl/cfp_cfg_cdc.sv
+	printf '%s\n' tb/unit/cfp_cfg_cdc_tb.sv rtl/cfp_sync.sv $(UNIT)/survivor24/rtl/cfp_cfg_cdc.sv > $(UNIT)/survivor24/files.f
+	if $(call simulate,$(UNIT)/survivor24/files.f,cfp_cfg_cdc_tb,$(SEED)) > $(UNIT)/survivor24/sim.log 2>&1; then \
+	  echo "the crossing bench passed survivor 24"; exit 1; fi
+	grep -m1 "ERROR" $(UNIT)/survivor24/sim.log
+	@echo "the crossing bench failed survivor 24, as it must"
 
 unit-tile: $(UNIT)/tile.f
 	$(PYTHON) tb/unit/gen_tile_vectors.py --out $(UNIT)/tile --seed $(SEED)
