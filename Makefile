@@ -268,7 +268,7 @@ early-top: place-tile $(if $(wildcard $(TILE_BUILD)/final.def),,$(TILE_BUILD)/pl
 # runs/signoff.csv. After a layout change the figures are recorded first, in a partial run of the checks
 # that give them (make record), and the file is committed.
 SIGNOFF_FLAGS ?= --release
-RECORD_CHECKS = size,placement,routing,slack,power,constrained,exceptions,sdc,bench
+RECORD_CHECKS = size,placement,routing,slack,power,goals,constrained,exceptions,sdc,bench
 
 .PHONY: record record-tile record-top
 record: record-tile record-top

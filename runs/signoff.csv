@@ -20,6 +20,7 @@ cfp_top,excepted_endpoints,1356
 cfp_top,exceptions,42
 cfp_top,hold_slack_ns,0.009933
 cfp_top,max_delays_ns,18.4375
+cfp_top,own_logic_power_mw,10.278
 cfp_top,period_ns,0.9375
 cfp_top,power_mw,188.544
 cfp_top,setup_slack_ns,0.029663
