@@ -49,7 +49,7 @@ own_logic_power_mw is the figure of the formula goal that revision 1.2 added
 record-top`` ran the recorded checks without goals, so the figure never
 reached ``runs/signoff.csv``. The goal itself passed (10.28 mW against 10.7
 mW). ``RECORD_CHECKS`` now includes goals, and ``make record-top`` on P24
-recorded the figure (10.278 mW, commit below). Every other recorded figure stayed as it was. The whole run was not repeated, because it
+recorded the figure (10.278 mW, commit a32c7ee). Every other recorded figure stayed as it was. The whole run was not repeated, because it
 takes five hours, so P24 has no whole run that ends in SIGNOFF PASS. Every
 other item of it passed: the bench's twelve runs, coverage (99.85% of lines
 and 99.88% of branches, the crossing's wait for a busy channel unreached),
