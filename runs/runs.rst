@@ -459,7 +459,9 @@ at 8 jobs). Their pictures are
 P24 is the top after the configuration crossing's fix, built at commit cf1e2e1
 on T18's views, with the spine frozen at release 1.1's height so that the die
 keeps its goal. It recorded setup +29.7 ps, hold +9.9 ps and 188.5 mW (10.28 mW
-of its own). Its picture is ``top_routed_p24.png``.
+of its own). Its whole sign-off run at commit 3f71ce7 ended in SIGNOFF PASS,
+as did T18's, and both layouts were built again identically from an empty
+build (``revision_1_3.rst``). Its picture is ``top_routed_p24.png``.
 
 Pictures: ``tile_placed.png`` (T16) and ``top_placed.png`` (P22, placed as P19), cells
 coloured by unit; ``tile_routed.png`` (T16, M3 to M6) and ``top_routed.png``
